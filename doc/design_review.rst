@@ -1,0 +1,157 @@
+Design review
+=============
+
+The plan was read by reviewers who had only the requirements and the plan, and who
+worked concrete cases through it. Each fault they could show is listed below with
+the fix that is now in the specification and the test or run that covers it. R1 to
+R16 come from the first review, R17 to R21 from a second one. The result column
+gives what the named run showed at the commit recorded in the run table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A POSE lands while tile 31 is still in the slices, so tile 31 is binned with the
+       new scales and a new seed flag overwrites the old frame's tile.
+     - serious
+     - Each tile carries its whole context (seed, steps, scales, origin, k, seed flag)
+       on the seed bus, and a slice holds three contexts.
+     - bench run ``frames``
+   * - R2
+     - Cells at (x, +y) and (x, -y) have the same range and sine, so cells behind the
+       radar take the power of their mirror image.
+     - serious
+     - The sign of the forward coordinate travels through the polar unit, and y <= 0
+       is outside the window.
+     - bench run ``frames`` (tiles straddling y = 0)
+   * - R3
+     - A seed frame leaves uncovered cells at power-up contents, which differ between
+       random starts and cannot match the model.
+     - serious
+     - In a seed tile an uncovered cell is written with 0.
+     - every bench run, from random macro contents; gate-level runs later
+   * - R4
+     - A 3-word readout store cannot cover the 5 to 7 cycle credit loop, so a readout
+       runs at half rate or loses words under back-pressure.
+     - serious
+     - 8-word return FIFO with one credit a word; the skid buffer only registers
+       ``m_axis_tready``.
+     - bench run ``backpressure``
+   * - R5
+     - POSE, group 0, READOUT: the slices read tile 0 before its update is written.
+     - serious
+     - The snapshot rule works both ways; a readout word waits for every update ahead
+       of the READOUT.
+     - bench run ``snapshot``
+   * - R6
+     - At SLICES = 6 a group has 193 beats but every slice still needs 256 gathers a
+       tile, so the planned 6,177-cycle frame is wrong.
+     - minor
+     - The frame is the longer of the stream's beats and the gathers.
+     - model at SLICES = 6; ``FIGURE frame_cycles`` at SLICES = 8
+   * - R7
+     - ``rst_n`` falls just before an edge, ``s_axis_tready`` is still 1 and the DSP
+       counts a beat that the reset throws away.
+     - serious
+     - Superseded by R21: ready and valid are cleared at an edge, and the logic behind
+       them is reset one cycle later.
+     - bench runs ``reset_group``, ``reset_readout``
+   * - R8
+     - The MBIST request and done toggles are reset by different resets, so either
+       reset alone starts a run or reads a false pass.
+     - serious
+     - Level handshake with the run level in the TAP, a start edge reference reset
+       to 1, abort on a falling level, done cleared by ``rst_n``.
+     - bench run ``mbist``
+   * - R9
+     - A WINDOW GROUP cut short has already written rows into every slice, which
+       misaligns later windows or loses a credit.
+     - serious
+     - Only complete windows are gathered; a group cut short aborts the incomplete
+       slices, which rewind and return the credit; errors are counted.
+     - bench run ``malformed``
+   * - R10
+     - ``rst_n`` in mid-packet: the resumed packet's payload is taken as a header.
+     - serious
+     - ``s_axis_tuser`` marks headers, and the parser discards until one after reset
+       or an error.
+     - bench run ``reset_group``
+   * - R11
+     - ``rst_n`` in mid-readout leaves the sink's packet open.
+     - minor
+     - A readout cut by reset ends without ``m_axis_tlast``; the integration notes tell
+       the sink to drop it.
+     - bench run ``reset_readout``
+   * - R12
+     - A 30 um spine holds too few east-west tracks for about 700 to 830 nets.
+     - serious
+     - 40 um spine, one launch stage at the west end, scan and BIST status by the
+       channels.
+     - top global route (not run yet)
+   * - R13
+     - The longest clock route to a slice pin is about 0.8 mm, so insertion exceeds
+       600 ps.
+     - serious
+     - Trunk on M6 and M7 with a double-width, double-spacing rule and SLVT buffers;
+       300 ps top, 260 ps slice, 40 ps margin.
+     - flat insertion and skew script after clock tree synthesis (not run yet)
+   * - R14
+     - The top took the whole clock-cell IR allowance, leaving none to the slices.
+     - serious
+     - 1.3% top and 0.3% slice; a script sums both levels at every clock cell.
+     - ``ir`` at both levels and the clock-cell script (not run yet)
+   * - R15
+     - Alternating VDD and VSS on one 50 um grid roughly doubles the top's drop.
+     - serious
+     - Replaced by R19, which shows that the plan's fix breaks the bump pitch.
+     - see R19
+   * - R16
+     - The 84 um grid banks do not fit a 70 um far half.
+     - minor
+     - Channels of about 33 um and a near band of about 54 um.
+     - floorplan target script on the placed slice
+   * - R17
+     - A READOUT arrives while the previous readout still runs and is accepted before
+       its type is seen; the slices have no rule for a second ``read_start``, so one
+       snapshot is lost or cut.
+     - serious
+     - The parser holds a READOUT accepted during a readout, and the packets behind
+       it, until the running readout has sent its last beat.
+     - bench run ``snapshot``
+   * - R18
+     - An early abort reaches the slices before the tile's context, so the late
+       context is paired with the next window and every later tile is one behind.
+     - serious
+     - Contexts carry the group's 2-bit tag and a stale one is discarded; the parser
+       takes a group header only once the seed generator has sent the previous
+       group's contexts.
+     - bench run ``malformed`` (group cut after 2 payload beats)
+   * - R19
+     - The plan's two offset 50 um bump lattices put a VDD and a VSS bump 35 um apart,
+       twice as many bumps as a 50 um pitch allows, so static IR would be signed off
+       on sources that do not exist.
+     - serious
+     - One 50 um lattice with VDD and VSS on alternate sites; the M8 and M9 straps
+       are sized for that spacing and the 1.3% and 0.3% split is rechecked.
+     - ``ir`` at the top with those bump sources (power grid not built yet)
+   * - R20
+     - A seed frame whose group is cut short leaves power-up contents in that tile,
+       and later frames only average them away slowly.
+     - serious
+     - A valid bit for each tile, cleared by reset, BIST and a seed window cut short;
+       an invalid tile reads 0 and its next complete window is a seed.
+     - bench run ``malformed`` (seed frame with group 7 cut short)
+   * - R21
+     - ``rst_n`` gates ``s_axis_tready`` and ``m_axis_tvalid`` asynchronously, so both
+       can change mid-cycle while the DSP keeps running.
+     - serious
+     - ``rst_n`` is synchronized on both edges; the port registers clear at an edge
+       and the logic behind them is reset one cycle later.
+     - bench runs ``reset_group``, ``reset_readout`` (ports change only after clock
+       edges)

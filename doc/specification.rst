@@ -1,0 +1,407 @@
+Bobbinet-RGA specification
+==========================
+
+Bobbinet-RGA is the range-angle grid accumulator of a 4D imaging radar SoC. Each
+frame it takes the range-azimuth log-power map from the beamforming DSP, warps it
+by the ego-motion pose into a fixed grid of 0.5 m cells, resamples it bilinearly
+and averages it into the grid, G += (P - G) / 2^k. The grid is 256 cells wide and
+32 * SLICES cells deep, held as 16 x 16-cell tiles. Each of the SLICES grid slices
+owns a band of 32 grid rows (32 tiles) and resolves one cell per cycle. The block
+runs at 1.0 GHz in ASAP7 at the SS corner (0.63 V, 100 C).
+
+What is seen at the ports, the packet formats and the arithmetic are in the
+interface document. This one covers the structure behind them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contents
+   * - top
+     - ``rga_top``
+     - ingress parser, configuration registers, tile-seed generator, spine, readout
+       arbiter, TAP, BIST sequencer, reset synchronizer, SLICES slices
+   * - slice
+     - ``rga_slice``
+     - window loader, cell scanner, polar unit, gather, bilinear interpolator, log
+       average, readout engine, March BIST; 4 window banks and 4 grid banks
+
+``rga_slice`` is hardened once and placed SLICES times, the north row in R0 and the
+south row in MX, so that every slice's ports face the spine.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches
+   * - ``clk``
+     - 1.0 ns in ``func``, 10.0 ns in ``shift``
+     - datapath, spine, slices, BIST
+   * - ``tck``
+     - 20.0 ns
+     - TAP only; asynchronous to ``clk``
+
+In ``func`` both ``scan_en`` and ``test_mode`` are 0. In ``shift`` both are 1 and ``clk``
+runs at 100 MHz. The slice has no ``tck``, so every crossing is at the top.
+
+Slice ports
+-----------
+
+Every data port is registered inside the slice at its pin, and the top drives or
+takes each from a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_sync``
+     - in
+     - 1
+     - synchronous reset, active high, from a top register
+   * - ``beat_valid``
+     - in
+     - 1
+     - a window row for this slice
+   * - ``beat_abort``
+     - in
+     - 1
+     - the group was cut short; abort the window being loaded
+   * - ``beat_data``
+     - in
+     - 512
+     - one window row, shared by all slices
+   * - ``window_credit``
+     - out
+     - 1
+     - one-cycle pulse: a window half is free again
+   * - ``seed_valid``
+     - in
+     - 1
+     - a context word for this slice
+   * - ``seed_data``
+     - in
+     - 32
+     - context word, shared by all slices
+   * - ``read_start``
+     - in
+     - 1
+     - one-cycle pulse: start a readout
+   * - ``read_valid``
+     - out
+     - 1
+     - one-cycle pulse with a readout word
+   * - ``read_data``
+     - out
+     - 128
+     - readout word
+   * - ``read_credit``
+     - in
+     - 1
+     - one-cycle pulse: one more word may be sent
+   * - ``mbist_run``
+     - in
+     - 1
+     - level: BIST owns the macros and runs once
+   * - ``mbist_done``
+     - out
+     - 1
+     - level: the run has finished
+   * - ``mbist_fail``
+     - out
+     - 8
+     - one bit a macro, static while ``mbist_done`` is high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan shift enable and test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - scan chains; ``scan_out`` is tied low in RTL
+
+Beat path
+~~~~~~~~~
+
+A payload beat accepted at the port passes the ingress register, the deal stage,
+the spine launch register and the slice input register, and the window loader
+writes it to the banks in the next 4 cycles: 8 cycles from the port to the last
+bank write. ``beat_abort`` and ``read_start`` travel the same stages as the beats, so
+a slice sees beats, aborts and readout requests in stream order.
+
+The slice counts its own rows. Row r of a window goes to the two window banks of
+range parity r % 2, 4 words in each. After row 31 the window is complete. On
+``beat_abort`` the slice drops the window being loaded. If it had received a row, it
+returns a ``window_credit``; the top took the credit at row 0.
+
+Every group produces exactly one complete window or one abort in every slice. Both
+sides count groups with a 2-bit tag that reset sets to 0: the top at each accepted
+WINDOW GROUP header, the slice at each complete or aborted window.
+
+Window credits
+~~~~~~~~~~~~~~
+
+Each slice has two window halves. The ingress keeps a credit count for each slice,
+2 after reset. It takes one when it accepts row 0 of that slice's window and gets
+it back at each ``window_credit``. ``s_axis_tready`` for row 0 needs a credit.
+
+Tile contexts
+~~~~~~~~~~~~~
+
+For each accepted WINDOW GROUP the tile-seed generator sends every slice 6 words on
+``seed_data``, in this order, with that slice's ``seed_valid``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - word
+     - bits
+     - contents
+   * - 0
+     - [31:0]
+     - ``seed_x``
+   * - 1
+     - [31:0]
+     - ``seed_y``
+   * - 2
+     - [15:0], [31:16]
+     - ``cos``, ``sin``
+   * - 3
+     - [15:0], [31:16]
+     - ``range_scale``, ``az_scale``
+   * - 4
+     - [15:0], [31:16]
+     - ``r0``, ``a0`` of this slice
+   * - 5
+     - [4:0], [10:8], [12], [17:16]
+     - tile, ``k``, ``seed``, tag
+
+The generator finishes all 48 words within 64 cycles of the header, and the parser
+takes the next WINDOW GROUP header only once it has. A window therefore never
+completes before its context has arrived. A context whose tag is not that of the
+window being loaded belongs to a window that was aborted, and the slice discards it.
+A slice holds three contexts: the one for the window being loaded and two for
+complete windows.
+
+Readout
+~~~~~~~
+
+``read_start`` makes the slice send its 1024 words in order, tile 0 word 0 first,
+each word as the interface document gives it. The slice sends a word only while it
+has a credit. It starts with one after reset, and the top returns one with each
+``read_credit`` as its return FIFO drains that slice's word. The top takes the words
+of all slices in readout order into an 8-word return FIFO, followed by the output
+register and a two-entry skid buffer.
+
+The snapshot rule is kept at tile granularity inside the slice. At ``read_start`` the
+slice notes which tiles have complete windows whose updates are not yet written.
+The readout of such a tile waits for its update. A window that completes after
+``read_start`` is gathered only once the readout has read its tile.
+
+Naming
+~~~~~~
+
+The top instantiates slices as ``g_slice[i].u_slice``. A slice's macros are
+``u_window_bank0`` to ``u_window_bank3`` and ``u_grid_bank0`` to ``u_grid_bank3``
+(instances of ``rga_sram_window`` and ``rga_sram_grid``), each holding its macro as
+``u_ram``.
+
+Slice pipeline
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - window loader
+     - ``rga_window_load``
+     - row counting, abort, 4 write cycles a beat into the 2 banks of its range parity
+   * - cell scanner
+     - ``rga_cell_scan``
+     - steps the tile's 256 cells from the seed
+   * - polar unit
+     - ``rga_polar``
+     - far and behind tests, x^2 + y^2, reciprocal square root, range, sine, bins
+   * - gather
+     - ``rga_gather``
+     - bank addresses, then bank read, word select and neighbour swap in one cycle
+   * - bilinear interpolator
+     - ``rga_bilinear``
+     - two azimuth lerps, then the range lerp
+   * - log average
+     - ``rga_log_average``
+     - read-modify-write of 8-cell words in the grid banks; readout source
+   * - March BIST
+     - ``rga_mbist``
+     - March C- on all 8 macros in parallel
+
+The cell scanner and polar unit run ahead of the window. Their registers share a
+gated clock, which stops when the gather cannot take the next cell, so only the
+gather waits for a window. A tile's 256 gathers then start the cycle after its
+window's last write.
+
+Window sample (r, a) is in window bank ``2 (r % 2) + (a % 2)``, word
+``64 h + 4 (r / 2) + (a / 2) / 4`` and lane ``(a / 2) % 4`` (bits [16 lane + 15 : 16 lane]),
+where h is the window half. The four neighbours of a cell are in four different
+banks, so one read of each bank serves a cell.
+
+Grid tile t is in grid bank ``t % 4``, words ``32 (t / 4)`` to ``32 (t / 4) + 31``. Word
+``32 (t / 4) + 2 cy + (cx / 8)`` holds the 8 cells of one tile row half, lane ``cx % 8``.
+The update reads and writes each word once, so each bank sees two accesses every 8
+cycles, and consecutive tiles are in different banks. Update accesses win the
+single port; readout takes the free cycles.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - per slice
+     - size (um)
+     - ports
+   * - window banks
+     - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1 write (``wclk``), 1 read (``rclk``), both on ``clk``
+   * - grid banks
+     - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - 1 read or write
+
+Both macros ship only a typical Liberty view, so every figure that rests on their
+timing or power is an estimate. The kit's behavioural model of the register file
+has other ports than its LEF, and the RAM's model ORs each write into the old word,
+so the testbench uses models of its own. RTL reaches the macros only through
+``rga_sram_window`` and ``rga_sram_grid``, which hold the BIST muxes and keep the
+enables low in test mode, because scan patterns would otherwise write random data
+into macros that BIST covers.
+
+Reset and test
+--------------
+
+``rst_n`` is synchronized into ``clk`` on both edges by ``rga_reset_sync``. Its output
+first clears the ``s_axis_tready`` and ``m_axis_tvalid`` registers and one cycle later
+resets the rest of the top, and a register sends it to the slices as ``rst_sync``.
+All flops outside the TAP reset synchronously, because ASAP7's scan flops have no
+asynchronous reset. In test mode the synchronizer is bypassed, so that scan
+patterns control the reset directly. The TAP resets asynchronously on ``trst_n``
+and stays off the scan chains, as does the reset synchronizer.
+
+Crossings between ``tck`` and ``clk`` are levels, each through a two-flop
+synchronizer (``rga_sync``): the MBIST run level and the STATUS request into ``clk``,
+and ``done`` and ``ready`` into ``tck``. The fail bits and the counter snapshot are
+static while their qualifying level is high, and the TAP reads them only then.
+
+Scan uses SDFH flops, 4 chains a slice and 4 for the top. Clock gates are
+``rga_clock_gate`` (an ICG cell with its test enable on ``scan_en``).
+
+Clock distribution
+------------------
+
+The ``clk`` pin is at the southwest corner, beside the SoC's clock generator. The
+top's trunk runs east below the spine on a route of its own, enters the spine at
+the centre channel and branches east and west to the slices' ``clk`` pins, which sit
+at the middle of each spine-facing edge. The longest route to a slice pin is about
+0.8 mm. The trunk uses a double-width, double-spacing rule on M6 and M7 and SLVT
+buffers, placed in a band reserved for them in the spine, clear of the spine's
+registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - budget
+     - top
+     - slice
+     - margin
+     - flat limit
+   * - insertion delay
+     - 300 ps to the slice pins
+     - 260 ps
+     - 40 ps
+     - 600 ps
+   * - skew
+     - 20 ps between slice pins
+     - 40 ps
+     -
+     - 100 ps
+
+The top's own flops are balanced to the mean arrival at the slices' flops.
+
+Floorplan
+---------
+
+The top is about 2.2 to 1. Two rows of four slices sit either side of a horizontal
+spine strip of 40 um. Over the slices the top has only M7, which is vertical, so
+the strip carries about 700 east-west nets on M4 and M6 at under 80% of the usable
+tracks. Both streams enter on the west edge, where the ingress, readout arbiter,
+configuration, tile-seed generator and TAP sit in a west strip of about 120 um.
+Channels between slices and to the die edge are at most 12 um. Signals route on
+M1 to M7; M8 and M9 carry power from the bumps.
+
+The bumps stand on a single 50 um lattice with VDD and VSS on alternate sites, so
+that no two bumps are closer than the specification's 50 um pitch. Each rail
+therefore has a bump every 70.7 um on the diagonal, and the M8 and M9 straps are
+sized for that spacing. Static IR analysis feeds each rail at its own bumps,
+modelled over each bump's width.
+
+A slice is near-square, about 140 um at 54% utilization, with its data ports on
+the spine-facing edge and its scan ports on the side edges. The four grid banks
+(84 um tall) stand against the far edge as two facing pairs, whose pin edges open
+onto two logic channels of about 33 um that hold the log-average word buffers. The
+near band of about 54 um holds the input registers, the four window banks around
+the gather within 30 um of the beat input register, and the polar unit. Slices
+route on M1 to M6, with power pins on M6.
+
+The first die estimate is 8 slices of 140 x 140 um, three 10 um channels, 5 um edge
+channels, the spine and the west strip, about 720 x 330 um. The outline is set at
+RTL freeze from the slice's measured cell area at 54%.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - cells
+     - 28,000 a slice, 16,000 at the top; SLICES set after the first synthesis
+   * - cycle at SS
+     - 1,000 ps less 30 ps uncertainty and 5% OCV; placed WNS within 50 ps
+   * - slice ports
+     - registered at the pin; 60% of the period outside the slice, 40% inside
+   * - port to bank
+     - 8 cycles
+   * - frame
+     - 8,225 cycles at SLICES = 8, goal at most 8,300
+   * - IR drop at virus power
+     - 1.3% top and 0.3% slice (2.4% in all); 1.6% at clock cells over both levels
+   * - SLVT
+     - at most 32% of cells
+   * - macro power for IR
+     - at least 3.0 mW a grid bank and 1.8 mW a window bank
+
+The IR split follows from the specification's 3% of 0.7 V at 1.25 times virus
+power, which is 2.4% at virus power, and 2% at clock cells, which is 1.6%. Clock
+cells lie everywhere, so each level's share must hold at every clock cell.

@@ -1,0 +1,64 @@
+Bobbinet-RGA verification
+=========================
+
+We check the RTL against a bit-exact Python model of the interface document
+(``model/rga_model.py``). The model writes each test case as a command file and an
+expected-readout file in ``tests/cases/``, and the top-level testbench
+(``tb/rga_tb.sv``) plays the commands into ``rga_top`` and compares every readout beat.
+The slices are tested where they stand, inside the top.
+
+Case files
+----------
+
+``tests/cases/NAME.cmd`` is read with ``$readmemh``. Each line is one command of 640
+bits (160 hex digits): bits [639:632] are the opcode, [631:512] the arguments and
+[511:0] a beat's data. ``NAME.exp`` holds every readout beat that the case expects,
+in order, one 128-bit word (32 hex digits) a line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - op
+     - command
+     - arguments
+   * - 0x00
+     - end of case
+     -
+   * - 0x01
+     - send a header beat (``s_axis_tuser`` high) with the data field
+     - [0] ``s_axis_tlast``
+   * - 0x02
+     - send payload beats, generated as below
+     - [15:0] count, [31:16] index of the first payload beat, [32] ``s_axis_tlast`` on
+       the last beat of this command, [39:36] mode, [79:48] sample seed, [84:80] tile
+   * - 0x03
+     - hold ``s_axis_tvalid`` low
+     - [31:0] cycles
+   * - 0x04
+     - pulse ``rst_n`` low
+     - [15:0] length in ``clk`` cycles
+   * - 0x05
+     - wait until every readout requested so far has been received in full
+     -
+   * - 0x06
+     - run memory BIST through the TAP and give the macros back
+     -
+   * - 0x07
+     - read the error counters through STATUS and compare
+     - [31:0] ``{err_order, err_header, err_tlast, err_type}``
+
+Payload beat b carries row ``r = b / SLICES`` of slice ``s = b % SLICES``. Its sample a
+is, by mode:
+
+- 0: ``hash32(seed ^ (tile << 20) ^ (s << 15) ^ (r << 10) ^ (a << 5)) & 0xFFFF``
+- 1: ``0xFFFF`` where ``r + a + seed`` is odd and ``0x0000`` where it is even
+- 2: ``seed & 0xFFFF``
+
+where, modulo 2^32::
+
+    hash32(x): x ^= x >> 16; x *= 0x7feb352d; x ^= x >> 15; x *= 0x846ca68b; x ^= x >> 16
+
+A reset (0x04) or BIST (0x06) cuts a readout that has not been waited for by 0x05.
+The model leaves such a readout out of the expected file, and the testbench drops the
+beats that it had received of it and checks that none carried ``m_axis_tlast``. In
+the model, BIST has the effect of ``rst_n`` on the ``clk`` domain.
