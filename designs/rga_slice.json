@@ -1,0 +1,87 @@
+{
+  "top": "rga_slice",
+  "files": [
+    "rtl/rga_clock_gate.sv",
+    "rtl/rga_sram_window.sv",
+    "rtl/rga_sram_grid.sv",
+    "rtl/rga_rsqrt_rom.sv",
+    "rtl/rga_polar.sv",
+    "rtl/rga_cell_scan.sv",
+    "rtl/rga_window_load.sv",
+    "rtl/rga_gather.sv",
+    "rtl/rga_bilinear.sv",
+    "rtl/rga_log_average.sv",
+    "rtl/rga_slice_readout.sv",
+    "rtl/rga_mbist.sv",
+    "rtl/rga_slice.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_sync",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "rga_tb",
+    "files": [
+      "rtl/rga_sync.sv",
+      "rtl/rga_reset_sync.sv",
+      "rtl/rga_ingress.sv",
+      "rtl/rga_config.sv",
+      "rtl/rga_tile_seed.sv",
+      "rtl/rga_spine.sv",
+      "rtl/rga_readout.sv",
+      "rtl/rga_tap.sv",
+      "rtl/rga_mbist_seq.sv",
+      "rtl/rga_top.sv",
+      "tb/rga_tb_pkg.sv",
+      "tb/rga_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=frames",
+      "+test=snapshot",
+      "+test=malformed",
+      "+test=backpressure",
+      "+test=reset_group",
+      "+test=reset_readout",
+      "+test=mbist",
+      "+test=mbist_stuck",
+      "+test=jtag"
+    ],
+    "instance": "dut.g_slice[0].u_slice"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rga_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rga_slice.mk",
+    "sdc": [
+      "constraints/rga_slice.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macro_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

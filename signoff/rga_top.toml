@@ -1,0 +1,43 @@
+include = "signoff/rga_top.limits.toml"
+design = "designs/rga_top.json"
+patience = 4
+
+[files]
+synth = "build/rga_top/synth/rga_top.v"
+odb = "build/rga_top/final.odb"
+gds = "build/rga_top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/rga_top.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/rga_top.sdc"]
+vars = { MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "rga_slice"
+lef = "build/rga_slice/views/rga_slice.lef"
+gds = "build/rga_slice/final.gds"
+lib = { slow = "build/rga_slice/views/rga_slice_slow.lib", fast = "build/rga_slice/views/rga_slice_fast.lib", typical = "build/rga_slice/views/rga_slice_typical.lib" }
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis"
+
+[power]
+workload = "test=workload"
+macro_mw = { fakeram_256x128 = 3.0, fakeregfile_128x64 = 1.8 }
