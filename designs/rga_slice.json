@@ -42,6 +42,8 @@
       "rtl/rga_mbist_seq.sv",
       "rtl/rga_top.sv",
       "tb/rga_tb_pkg.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeregfile_128x64.sv",
       "tb/rga_tb.sv"
     ],
     "inc": [],
@@ -52,6 +54,7 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
+      "+test=frames +gap_pct=20 +seed=2",
       "+test=snapshot",
       "+test=malformed",
       "+test=backpressure",

@@ -54,6 +54,8 @@
     "top": "rga_tb",
     "files": [
       "tb/rga_tb_pkg.sv",
+      "tb/macros/fakeram_256x128.sv",
+      "tb/macros/fakeregfile_128x64.sv",
       "tb/rga_tb.sv"
     ],
     "inc": [],
@@ -64,6 +66,7 @@
     "plusargs": [
       "+test=workload",
       "+test=frames",
+      "+test=frames +gap_pct=20 +seed=2",
       "+test=snapshot",
       "+test=malformed",
       "+test=backpressure",

@@ -33,4 +33,6 @@ reason = "scan chains are stitched after synthesis"
 
 [power]
 workload = "test=workload"
+from_ns = "virus_start_ns"
+to_ns = "virus_end_ns"
 macro_mw = { fakeram_256x128 = 3.0, fakeregfile_128x64 = 1.8 }

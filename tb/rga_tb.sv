@@ -212,9 +212,10 @@ module rga_tb;
   // WATCHDOG
   always @(posedge clk) begin
     if (cycle - progress_cycle > WATCHDOG_CYCLES) begin
-      fail($sformatf("watchdog: no progress for %0d cycles at command %0d after %0d of its beats (readouts %0d of %0d, beat %0d, s_axis_tready %0b, m_axis_tvalid %0b)",
-                     WATCHDOG_CYCLES, command_index, command_beats, readouts_completed, readouts_requested, readout_beat, s_ready_sample,
-                     m_valid_sample));
+      fail({$sformatf("watchdog: no progress for %0d cycles at command %0d after %0d of its beats, ", WATCHDOG_CYCLES,
+                      command_index, command_beats),
+            $sformatf("readouts %0d of %0d, readout beat %0d, s_axis_tready %0b, m_axis_tvalid %0b", readouts_completed,
+                      readouts_requested, readout_beat, s_ready_sample, m_valid_sample)});
       finish_run();
     end
     if (cycle > max_cycles) begin
@@ -314,7 +315,8 @@ module rga_tb;
       fail($sformatf("readout %0d: %0d beats differ in all", readout_ordinal, readout_mismatches));
     span = cycle - first_beat_cycle + 1;
     if (request.quiet && readout_ready_held(readout_ordinal) && span != READOUT_BEATS)
-      fail($sformatf("readout %0d with m_axis_tready held high took %0d cycles for %0d beats", readout_ordinal, span, READOUT_BEATS));
+      fail($sformatf("readout %0d with m_axis_tready held high took %0d cycles for %0d beats", readout_ordinal, span,
+                     READOUT_BEATS));
     $display("NOTE cycle %0d: readout %0d complete, %0d cycles from request to first beat, %0d cycles for the beats, %0d mismatches",
              cycle, readout_ordinal, first_beat_cycle - request.accept_cycle, span, readout_mismatches);
     if (!request.zero_expected)
@@ -637,6 +639,8 @@ module rga_tb;
         rst_n = 1'b1;
       end
     join_none
+
+    // #0 lets the forked process lower rst_n first, so the beat is never offered before the reset.
     #0;
     if (offer) begin
       s_axis_tdata = data;
@@ -794,7 +798,8 @@ module rga_tb;
     shift_ir(instruction);
     shift_dr(16, {112'b0, pattern}, captured);
     if (captured[15:0] != {pattern[14:0], 1'b0})
-      fail($sformatf("instruction %04b: 16 bits %04h came out as %04h, not a one-bit bypass", instruction, pattern, captured[15:0]));
+      fail($sformatf("instruction %04b: 16 bits %04h came out as %04h, not a one-bit bypass", instruction, pattern,
+                     captured[15:0]));
   endtask
 
   // The ports stay open, so no run has started.
@@ -899,7 +904,6 @@ module rga_tb;
     real         offset;
     bit          done;
     logic [63:0] fails;
-    int unsigned closed_cycle;
 
     // calibration: when the ports close after the run level rises
     mbist_scan_to_exit(1'b1, done, fails);
@@ -915,7 +919,6 @@ module rga_tb;
     else begin
       close_delay = $realtime - period_ns / 2.0 - start_time;
     end
-    closed_cycle = cycle;
     $display("NOTE ports close %.3f ns after the run scan leaves Exit1-DR", close_delay);
     wait_cycles(200);
     mbist_scan(1'b0, done, fails);

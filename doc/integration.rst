@@ -1,0 +1,52 @@
+Integration notes
+=================
+
+These notes are for the chip integration team. Ports, packet formats and reset
+behaviour are in the interface specification; what follows is what the
+surrounding blocks must do.
+
+Streams
+-------
+
+- The DSP drives ``s_axis_*`` with 400 ps of input delay and samples ``s_axis_tready``
+  with 450 ps of output delay. The readout sink samples ``m_axis_*`` with 500 ps and
+  drives ``m_axis_tready`` with 450 ps.
+- Every packet must start with ``s_axis_tuser`` high. After ``rst_n`` the block
+  discards beats until the next header, so the DSP may resume a packet that reset
+  cut.
+- A frame must begin with a POSE. A WINDOW GROUP before the first POSE after reset
+  is counted in ``err_order`` and dropped.
+- A readout cut by ``rst_n`` or by memory BIST ends without ``m_axis_tlast``. The sink
+  must drop the beats of an open packet when it sees the block's reset or when it
+  starts a BIST run.
+- ``s_axis_tready`` and ``m_axis_tvalid`` change only after rising edges of ``clk``,
+  also when ``rst_n`` is asserted.
+
+Resets and test
+---------------
+
+- ``rst_n`` must stay low for at least 3 ``clk`` periods while ``clk`` runs. It needs
+  no synchronization outside the block.
+- ``trst_n`` must stay low for at least 20 ns. The TAP also resets by five ``tck``
+  cycles with ``tms`` high.
+- Memory BIST is run through the TAP (instruction MBIST). The grid is invalid after
+  a run, so the next frame seeds it whatever its seed flag.
+- Scan: 36 chains, ``scan_in[4 s + c]`` to ``scan_out[4 s + c]`` through slice s and
+  chains 32 to 35 through the top. Shift at up to 100 MHz on ``clk`` with
+  ``scan_en`` and ``test_mode`` high.
+
+Power
+-----
+
+- The block takes power from bumps at a 50 um pitch on M8 and M9, VDD and VSS on
+  alternate sites of one lattice.
+- The static IR budget inside the block is 1.3% at the top level and 0.3% inside
+  each slice, of 0.7 V at virus power.
+
+Views
+-----
+
+The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
+netlist, SPEF and SDC) are built by ``make handoff`` once the block is routed. The
+macros have only typical Liberty views, so timing and power through them are
+estimates.
