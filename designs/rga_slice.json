@@ -62,7 +62,8 @@
       "+test=reset_readout",
       "+test=mbist",
       "+test=mbist_stuck",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=aborts"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },

@@ -74,7 +74,8 @@
       "+test=reset_readout",
       "+test=mbist",
       "+test=mbist_stuck",
-      "+test=jtag"
+      "+test=jtag",
+      "+test=aborts"
     ]
   },
   "spec": "doc/interface.rst",

@@ -215,6 +215,13 @@ def case_frames():
     case.frame(with_flags(STRADDLE_MOVED, 0, 0), mode=0, seed=0x1005, tiles=4)
     case.frame(with_flags(AHEAD, 1, 5), mode=0, seed=0x1006, tiles=2)
     case.readout()
+
+    # Seed frame with group 18 cut at its header: tile 18 reads 0, tile 16 keeps its new data
+    case.pose_packet(with_flags(AHEAD, 1, 4))
+    for tile in range(TILES):
+        cut = tile == 18
+        case.group(tile, mode=0, seed=0x1007, beats=0 if cut else None, header_tlast=cut)
+    case.readout()
     case.end()
     stats = case.model.stats
     note = f"behind {stats['behind']}, far {stats['far']}, inside {stats['inside']} of {stats['tiles'] * 256}"
@@ -404,6 +411,37 @@ def case_backpressure():
     return case, ""
 
 
+def cut_groups(case, pattern, seed):
+    # f: full group, h: header with tlast, p: cut after 2 payload beats
+    for tile, kind in enumerate(pattern):
+        if kind == "f":
+            case.group(tile, mode=0, seed=seed)
+        elif kind == "h":
+            case.group(tile, mode=0, seed=seed, beats=0, header_tlast=True)
+        else:
+            case.group(tile, mode=0, seed=seed, beats=2)
+
+
+def case_aborts():
+    case = Case("aborts")
+    case.idle(8)
+    case.frame(with_flags(AHEAD, 1, 2), mode=0, seed=0x11)
+    case.readout()
+
+    # Runs of groups cut short, by header and by payload
+    case.pose_packet(with_flags(AHEAD, 0, 3))
+    cut_groups(case, "fffhhhf", 0x20)
+    case.readout()
+    case.pose_packet(with_flags(AHEAD, 0, 3))
+    cut_groups(case, "fffppphf", 0x21)
+    case.readout()
+    case.pose_packet(with_flags(AHEAD, 0, 3))
+    cut_groups(case, "fhhhfhhhfhhhfhhhfhhhf", 0x22)
+    case.readout()
+    case.end()
+    return case, ""
+
+
 CASES = (
     case_workload,
     case_frames,
@@ -415,6 +453,7 @@ CASES = (
     case_mbist_stuck,
     case_jtag,
     case_backpressure,
+    case_aborts,
 )
 
 

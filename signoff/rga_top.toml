@@ -3,9 +3,9 @@ design = "designs/rga_top.json"
 patience = 4
 
 [files]
-synth = "build/rga_top/synth/rga_top.v"
-odb = "build/rga_top/final.odb"
-gds = "build/rga_top/final.gds"
+synth = "build/flow/rga_top/1_synth.v"
+odb = "build/flow/rga_top/final.odb"
+gds = "build/flow/rga_top/final.gds"
 
 [[mode]]
 name = "func"
@@ -28,9 +28,8 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 
 [[macro]]
 name = "rga_slice"
-lef = "build/rga_slice/views/rga_slice.lef"
-gds = "build/rga_slice/final.gds"
-lib = { slow = "build/rga_slice/views/rga_slice_slow.lib", fast = "build/rga_slice/views/rga_slice_fast.lib", typical = "build/rga_slice/views/rga_slice_typical.lib" }
+lef = "build/flow/rga_slice/rga_slice.lef"
+gds = "build/flow/rga_slice/final.gds"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,101 @@
+# MODE
+# SIGNOFF_MODE selects func or shift. Times are in ps and capacitances in fF.
+set mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+}
+set period [dict get {func 1000 shift 10000} $mode]
+set tck_period 20000
+
+# CLOCKS
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name tck -period $tck_period [get_ports tck]
+set_clock_uncertainty -setup 30 [get_clocks {clk tck}]
+set_clock_uncertainty -hold 8 [get_clocks {clk tck}]
+
+# DERATES
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The macros have only a typical view. They are seen only when the slices are
+# read flat, so the derate is set where they are present.
+set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
+if {[llength $typical_only]} {
+  set_timing_derate -early 0.90 -cell_delay $typical_only
+  set_timing_derate -late 1.10 -cell_delay $typical_only
+}
+
+# MODES
+# Function mode holds scan and test mode off, shift mode holds both on.
+set test_value [dict get {func 0 shift 1} $mode]
+set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $test_value [get_ports test_mode]
+
+# DRIVERS AND LOADS
+if {![info exists ::env(TIMING_VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set clk_edge [at_mean_arrival clk]
+set tck_edge [at_mean_arrival tck]
+
+# Every port takes 40% of its clock in shift mode.
+set shift_budget [expr {0.4 * $period}]
+
+# INGRESS STREAM
+set ingress [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tvalid s_axis_tlast}]
+set_input_delay {*}$clk_edge -max [expr {$mode eq "func" ? 400 : $shift_budget}] $ingress
+set_input_delay {*}$clk_edge -min 0 $ingress
+set_output_delay {*}$clk_edge -max [expr {$mode eq "func" ? 450 : $shift_budget}] [get_ports s_axis_tready]
+set_output_delay {*}$clk_edge -min 0 [get_ports s_axis_tready]
+
+# READOUT STREAM
+set readout [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
+set_output_delay {*}$clk_edge -max [expr {$mode eq "func" ? 500 : $shift_budget}] $readout
+set_output_delay {*}$clk_edge -min 0 $readout
+set_input_delay {*}$clk_edge -max [expr {$mode eq "func" ? 450 : $shift_budget}] [get_ports m_axis_tready]
+set_input_delay {*}$clk_edge -min 0 [get_ports m_axis_tready]
+
+# JTAG
+# tdo is launched on the falling edge of tck, so its path inside the block has
+# half a period less than the others.
+set jtag_budget [expr {0.4 * $tck_period}]
+set_input_delay {*}$tck_edge -max $jtag_budget [get_ports {tms tdi}]
+set_input_delay {*}$tck_edge -min 0 [get_ports {tms tdi}]
+set_output_delay {*}$tck_edge -max $jtag_budget [get_ports tdo]
+set_output_delay {*}$tck_edge -min 0 [get_ports tdo]
+
+# SCAN
+set test_budget [expr {0.4 * $period}]
+set scan_inputs [get_ports {scan_en test_mode scan_in[*]}]
+set_input_delay {*}$clk_edge -max $test_budget $scan_inputs
+set_input_delay {*}$clk_edge -min 0 $scan_inputs
+set_output_delay {*}$clk_edge -max $test_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
+
+# RESETS
+# rst_n and trst_n are asynchronous to both clocks. rst_n enters through the
+# two-flop reset synchronizer and in test mode straight to the reset logic;
+# trst_n clears the TAP. Each is bounded by one core clock period from the pin,
+# and has no hold check, because no clock edge relates it to the registers.
+# The zero input delays only start the bounded paths.
+set resets [get_ports {rst_n trst_n}]
+set_input_delay {*}$clk_edge 0 [get_ports rst_n]
+set_input_delay {*}$tck_edge 0 [get_ports trst_n]
+set_max_delay 1000 -ignore_clock_latency -from $resets
+set_false_path -hold -from $resets
+
+# TAP CROSSINGS
+# The MBIST run level and the STATUS request pass two-flop synchronizers into
+# clk, and done and ready pass them into tck. The fail bits and the counter
+# snapshot are static while their qualifying level is high. No clock relation
+# holds between tck and clk, so each crossing keeps a one-period wire bound
+# and no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

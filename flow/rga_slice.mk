@@ -1,0 +1,52 @@
+SLICE_SDC := constraints/rga_slice.sdc
+
+# SYNTHESIS
+rga_slice_synth := \
+  ABC_PERIOD_PS=1000 \
+  SYNTH_ARGS= \
+  SYNTH_EXTRA_MAPS=$(FLOW_HOME)/platforms/common/lcu_kogge_stone.v \
+  BLACK_BOXES=
+
+# FLOORPLAN
+# The grid channels come out at about 34 um inside the halos at a 146 um core.
+rga_slice_floorplan := \
+  CORE_UTILIZATION=54 \
+  CORE_MARGIN=1.08 \
+  MACRO_HALO=2 \
+  GRID_BACK_GAP=2 \
+  WINDOW_BAND=6 \
+  WINDOW_CHANNEL=12 \
+  WINDOW_BACK_GAP=4 \
+  PIN_LAYER_SOUTH=M5 \
+  PIN_LAYER_SIDE=M4 \
+  PIN_CORNER_KEEP=3 \
+  PIN_MIN_DISTANCE=0.096 \
+  TAP_DISTANCE=25 \
+  PDN_M5_PITCH=5.4 \
+  PDN_M6_PITCH=5.4
+
+# PLACEMENT
+rga_slice_place := \
+  PLACE_DENSITY=0.60 \
+  CELL_PAD=1 \
+  BUFFER_PORTS=1 \
+  SETUP_REPAIR=1 \
+  MAX_UTILIZATION=70 \
+  SIGNAL_LAYERS=M2-M6 \
+  CLOCK_LAYERS=M4-M6
+
+# SCAN
+rga_slice_scan := \
+  SCAN_CHAINS=4 \
+  SCAN_BAND=10 \
+  SCAN_EXCLUDE= \
+  SCAN_CHAIN_MAX=1300
+
+# FLOORPLAN TARGETS
+# Checked on the placed slice. Grid channels must stay wider than 30 um in
+# front of the bank pins, and window banks within 30 um of the beat input
+# registers.
+rga_slice_targets := \
+  UTILIZATION_TOLERANCE=8 \
+  GRID_CHANNEL_MIN=30 \
+  WINDOW_DISTANCE_MAX=30
