@@ -1,0 +1,51 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner (0.63 V,
+100 C) with placement parasitics and ideal clocks unless the row says otherwise.
+Macros have only a typical Liberty view, so every timing figure here is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - `slice-place-1 <slice_place_1.rst>`_
+     - 06c94d5
+     - rga_slice
+     - global placement
+     - -129.2
+     - -13,652
+     - not read
+     - not routed
+     - not routed
+     - 11,490 um^2, 54%
+   * - `slice-place-1 <slice_place_1.rst>`_
+     - 06c94d5
+     - rga_slice
+     - detailed placement
+     - -3.8
+     - -35.8
+     - +14.9
+     - not routed
+     - not routed
+     - 11,941 um^2, 56.2%
+   * - `top-floorplan-1 <slice_place_1.rst>`_
+     - 06c94d5
+     - rga_top
+     - floorplan
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - die 747.36 x 346.68 um

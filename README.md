@@ -1,0 +1,68 @@
+# Bobbinet-RGA
+
+Bobbinet-RGA is the range-angle grid accumulator of a 4D imaging radar SoC. Each
+frame it takes a range-azimuth log-power map from the beamforming DSP on a
+512-bit AXI4-Stream, warps it by the ego-motion pose into a 256-cell-wide
+Cartesian grid of 0.5 m cells, resamples it bilinearly and averages it in the
+log domain, G += (P - G) / 2^k. The grid is read back on a 128-bit AXI4-Stream.
+The block targets ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): a top level and SLICES
+hardened grid slices, each with four window banks and four grid banks.
+
+![placed slice](runs/slice_placed.png)
+
+The placed grid slice (run slice-place-1): grid banks against the far edge,
+window banks by the beat input registers, logic in light blue.
+
+The block is not signed off. It is placed, not routed.
+
+## Targets and results
+
+| target | limit | measured | run, commit |
+|---|---|---|---|
+| core clock at SS | 1,000 ps | slice placed: WNS -3.8 ps, TNS -35.8 ps (ideal clocks) | slice-place-1, 06c94d5 |
+| placed WNS before routing | within 50 ps | -3.8 ps | slice-place-1, 06c94d5 |
+| frame length | at most 8,300 cycles | 8,225 cycles (`FIGURE frame_cycles`) | bench run workload |
+| cells | about 240,000 in all | slice 33,667 at synthesis, 38,718 placed; top 27,767 at synthesis | slice-place-1, 06c94d5 |
+| SLVT share | at most 32% | slice 8.6% placed, top 9.7% at synthesis | slice-place-1, 06c94d5 |
+| slice utilization | 54% at RTL freeze | 56.2% placed | slice-place-1, 06c94d5 |
+| insertion delay, skew | 600 ps, 100 ps | not measured: no clock tree yet | |
+| IR drop | 1.3% top, 0.3% slice | not measured: no power analysis yet | |
+| memory BIST through the TAP | all 64 macros | passes in RTL simulation, planted faults caught | bench runs mbist, mbist_stuck |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `doc/` | specification, interface, verification plan, design review, integration notes |
+| `model/` | bit-exact Python reference model and the case generator |
+| `rtl/` | SystemVerilog, one module per file |
+| `tb/` | top-level testbench and the macros' behavioural models |
+| `tests/` | generated cases (`tests/cases/`) and the model's tests |
+| `constraints/` | SDC for both levels, modes `func` and `shift` |
+| `flow/` | Yosys and OpenROAD scripts, one per stage, and the settings by stage |
+| `signoff/` | sign-off configuration and the specification's limits |
+| `runs/` | run table and run records |
+
+## Tools
+
+The flow needs Yosys (with read_slang), OpenROAD and OpenSTA, Verilator, KLayout,
+Python 3 with NumPy and pytest, the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME`, and the `signoff` command, which is the project's sign-off.
+
+## Test command
+
+    make ci
+
+It runs the model's tests, `signoff run --only lock,design,bench,mutants` at both
+levels, the slice through detailed placement with its checks (unconstrained
+endpoints, constraints that match nothing, macro legality, supplies, and the
+floorplan and scan targets), and `signoff run --early` on the placed slice and the
+synthesized top. `.ci/run` installs what it needs and calls it.
+
+## Open items
+
+- Clock trees, routing, GDS, extraction and the full `signoff run` at both levels.
+- The top is floorplanned but not placed; its bump straps on M8 and M9 are not
+  built.
+- SLICES stays at 8. The measured counts put the total nearest 240,000 placed
+  cells at SLICES = 6.
