@@ -453,6 +453,11 @@ IEEE 1149.1, with a 4-bit instruction register that captures ``0001``.
      - ``1111`` and every other code
      - 1 bit
 
+The TAP controller enters Test-Logic-Reset on ``trst_n`` or after five ``tck`` cycles
+with ``tms`` high, and that state clears the MBIST run level and the STATUS request
+as ``trst_n`` does. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside the
+Shift-IR and Shift-DR states.
+
 The IDCODE gives version 1 and part number 0xB0B1. Its manufacturer field is 0 and
 is set at chip integration.
 
