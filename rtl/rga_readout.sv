@@ -1,6 +1,6 @@
 // Readout arbiter from the slice return slots to the readout stream.
 module rga_readout #(
-  parameter int SLICES = 8
+  parameter int SLICES = 6
 ) (
   input  logic                     clk,
   input  logic                     rst,
@@ -19,27 +19,25 @@ module rga_readout #(
   localparam int BEATS = 1024 * SLICES;
   localparam int BEAT_WIDTH = $clog2(BEATS);
   localparam int TURN_WIDTH = $clog2(SLICES);
-  localparam int DEPTH = 8;
 
-  // Each slice holds one credit, so slots and FIFO never hold more than SLICES words
-  if (SLICES < 2 || SLICES > DEPTH) begin : g_slices_check
-    $error("rga_readout needs 2 to %0d slices", DEPTH);
+  // A slice's word comes back 6 cycles after the credit that frees it is
+  // taken, which is more than one turn of fewer than 8 slices. Those slices
+  // get a second credit, and each return queue holds one word a credit.
+  localparam int CREDITS = (SLICES < 8) ? 2 : 1;
+
+  if (SLICES < 6 || SLICES > 8) begin : g_slices_check
+    $error("rga_readout needs 6 to 8 slices");
   end
 
-  logic [SLICES-1:0]         slot_full;
-  logic [SLICES-1:0][127:0]  slot_word;
-  logic [TURN_WIDTH-1:0]     take_turn;
-  logic [BEAT_WIDTH-1:0]     take_count;
-  logic                      take;
-  logic                      take_last;
-
-  logic [DEPTH-1:0][127:0]   fifo_word;
-  logic [DEPTH-1:0]          fifo_last;
-  logic [2:0]                fifo_write_pointer;
-  logic [2:0]                fifo_read_pointer;
-  logic [3:0]                fifo_count;
-  logic [TURN_WIDTH-1:0]     drain_turn;
-  logic                      drain;
+  logic [SLICES-1:0][CREDITS-1:0][127:0] queue_word;
+  logic [SLICES-1:0][1:0]                queue_count;
+  logic [SLICES-1:0]                     queue_write_pointer;
+  logic [SLICES-1:0]                     queue_read_pointer;
+  logic [TURN_WIDTH-1:0]                 take_turn;
+  logic [BEAT_WIDTH-1:0]                 take_count;
+  logic                                  take;
+  logic                                  take_last;
+  logic [1:0]                            grant_delay;
 
   logic [127:0]              out_word;
   logic                      out_last;
@@ -54,30 +52,34 @@ module rga_readout #(
   logic [1:0]                skid_count_next;
   logic                      skid_pop;
 
-  // SLOT REGISTERS
+  // RETURN QUEUES
+  // A slice sends a word only against a credit, so its queue never holds
+  // more than CREDITS words.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (slot_valid[s])
-        slot_word[s] <= slot_data[s];
+        queue_word[s][queue_write_pointer[s]] <= slot_data[s];
     end
   end
 
-  // A slice sends its next word only after the credit for the last one, so a slot
-  // is never written and taken in the same cycle.
   always_ff @(posedge clk) begin
-    if (rst)
-      slot_full <= '0;
+    if (rst) begin
+      queue_count <= '0;
+      queue_write_pointer <= '0;
+      queue_read_pointer <= '0;
+    end
     else
       for (int s = 0; s < SLICES; s++) begin
-        if (slot_valid[s])
-          slot_full[s] <= 1'b1;
-        else if (take && take_turn == TURN_WIDTH'(s))
-          slot_full[s] <= 1'b0;
+        if (CREDITS > 1) begin
+          queue_write_pointer[s] <= queue_write_pointer[s] ^ slot_valid[s];
+          queue_read_pointer[s] <= queue_read_pointer[s] ^ (take && take_turn == TURN_WIDTH'(s));
+        end
+        queue_count[s] <= queue_count[s] + 2'(slot_valid[s]) - 2'(take && take_turn == TURN_WIDTH'(s));
       end
   end
 
   // READOUT ORDER
-  assign take = slot_full[take_turn];
+  assign take = (queue_count[take_turn] != 2'd0) && (!out_valid || out_move);
   assign take_last = take_count == BEAT_WIDTH'(BEATS - 1);
 
   always_ff @(posedge clk) begin
@@ -91,40 +93,24 @@ module rga_readout #(
     end
   end
 
-  // RETURN FIFO
-  always_ff @(posedge clk) begin
-    if (take) begin
-      fifo_word[fifo_write_pointer] <= slot_word[take_turn];
-      fifo_last[fifo_write_pointer] <= take_last;
-    end
-  end
-
-  assign drain = (fifo_count != 4'd0) && (!out_valid || out_move);
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fifo_write_pointer <= '0;
-      fifo_read_pointer <= '0;
-      fifo_count <= '0;
-    end
-    else begin
-      fifo_write_pointer <= fifo_write_pointer + 3'(take);
-      fifo_read_pointer <= fifo_read_pointer + 3'(drain);
-      fifo_count <= fifo_count + 4'(take) - 4'(drain);
-    end
-  end
-
   // READ CREDITS
+  // The slices leave reset a cycle after this arbiter and start with one
+  // credit each. The second credit goes out as one pulse in the third cycle
+  // after rst, which leaves a cycle to spare.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      drain_turn <= '0;
+    if (rst)
+      grant_delay <= 2'b11;
+    else
+      grant_delay <= grant_delay >> 1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
       read_credit <= '0;
-    end
-    else begin
-      if (drain)
-        drain_turn <= (drain_turn == TURN_WIDTH'(SLICES - 1)) ? '0 : drain_turn + 1'b1;
-      read_credit <= drain ? SLICES'(1) << drain_turn : '0;
-    end
+    else if (CREDITS > 1 && grant_delay == 2'b01)
+      read_credit <= '1;
+    else
+      read_credit <= take ? SLICES'(1) << take_turn : '0;
   end
 
   // OUTPUT REGISTER
@@ -133,16 +119,16 @@ module rga_readout #(
   assign out_move = out_valid && (skid_count != 2'd2);
 
   always_ff @(posedge clk) begin
-    if (drain) begin
-      out_word <= fifo_word[fifo_read_pointer];
-      out_last <= fifo_last[fifo_read_pointer];
+    if (take) begin
+      out_word <= queue_word[take_turn][queue_read_pointer[take_turn]];
+      out_last <= take_last;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       out_valid <= 1'b0;
-    else if (drain)
+    else if (take)
       out_valid <= 1'b1;
     else if (out_move)
       out_valid <= 1'b0;
