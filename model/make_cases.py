@@ -285,7 +285,7 @@ def case_malformed():
     case.header(group_header(9, r0, a0), tlast=False)
     case.payload(16, 0, False, 0, samples, 9)
 
-    # Header where payload is due, after slices 0 to 4 have their 32 rows
+    # Header where payload is due, after all but the last three slices have their 32 rows
     case.group(4, mode=0, seed=samples, beats=beats - 3, tlast=False)
     case.group(5, mode=0, seed=samples)
 

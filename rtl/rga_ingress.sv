@@ -1,5 +1,5 @@
 // Ingress parser with its input register, window credits and ready register.
-module rga_ingress #(parameter int SLICES = 8) (
+module rga_ingress #(parameter int SLICES = 6) (
   input  logic              clk,
   input  logic              rst,
   input  logic              port_close,        // clears the ready register a cycle before rst

@@ -1,6 +1,6 @@
 // Memory BIST sequencer on the clk side of the run and done levels.
 module rga_mbist_seq #(
-  parameter int SLICES = 8
+  parameter int SLICES = 6
 ) (
   input  logic              clk,
   input  logic              rst,

@@ -1,5 +1,5 @@
 // Beat-dealing spine with its deal stage and launch registers.
-module rga_spine #(parameter int SLICES = 8) (
+module rga_spine #(parameter int SLICES = 6) (
   input  logic              clk,
   input  logic              rst,
 

@@ -1,5 +1,5 @@
 // Tile-seed generator that sends every slice the context words of each window group.
-module rga_tile_seed #(parameter int SLICES = 8) (
+module rga_tile_seed #(parameter int SLICES = 6) (
   input  logic                    clk,
   input  logic                    rst,
 

@@ -1,5 +1,5 @@
 // Range-angle grid accumulator top with its parser, spine, readout, TAP and slices.
-module rga_top #(parameter int SLICES = 8) (
+module rga_top #(parameter int SLICES = 6) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -26,11 +26,11 @@ module rga_top #(parameter int SLICES = 8) (
   // SCAN
   input  logic         scan_en,
   input  logic         test_mode,
-  // Chains 32 to 35 reach the top's flops only when they are stitched.
+  // The last four chains reach the top's flops only when they are stitched.
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [35:0]  scan_in,
+  input  logic [4*SLICES+3:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [35:0]  scan_out);
+  output logic [4*SLICES+3:0] scan_out);
 
   // RESETS
   // The ports close at the first edge after reset_req or the BIST run level
@@ -269,9 +269,9 @@ module rga_top #(parameter int SLICES = 8) (
     .done_level (mbist_done_level));
 
   // SLICES
-  // Chains 0 to 31 run through the slices and 32 to 35 through the top's
-  // flops once they are stitched after synthesis, so the RTL leaves the
-  // chain ends open.
+  // Chains 0 to 4*SLICES-1 run through the slices and the last four through
+  // the top's flops once they are stitched after synthesis, so the RTL
+  // leaves the chain ends open.
   assign scan_out = '0;
 
   for (genvar i = 0; i < SLICES; i++) begin : g_slice

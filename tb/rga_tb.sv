@@ -5,7 +5,7 @@ module rga_tb;
 
   import rga_tb_pkg::*;
 
-  localparam int SLICES = 8;
+  localparam int SLICES = 6;
   localparam int READOUT_BEATS = 1024 * SLICES;
   localparam int COMMAND_DEPTH = 1 << 16;
   localparam int EXPECTED_DEPTH = 1 << 19;
@@ -40,8 +40,8 @@ module rga_tb;
   logic         trst_n;
   logic         scan_en;
   logic         test_mode;
-  logic [35:0]  scan_in;
-  logic [35:0]  scan_out;
+  logic [4*SLICES+3:0] scan_in;
+  logic [4*SLICES+3:0] scan_out;
 
   rga_top dut (
     .clk           (clk),

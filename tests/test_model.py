@@ -233,24 +233,24 @@ def test_order_after_reset_and_tile_31():
     assert model.counters["err_order"] == 1
     model.beat(True, 1, ahead_pose(1, 3).header())
     for tile in range(32):
-        send_group(model, tile, 256)
-    send_group(model, 0, 256)
+        send_group(model, tile, model.group_beats)
+    send_group(model, 0, model.group_beats)
     assert model.counters == {"err_type": 0, "err_tlast": 0, "err_header": 0, "err_order": 2}
 
 
 def test_header_where_payload_due_completes_early_slices():
     model = RgaModel()
     model.beat(True, 1, ahead_pose(1, 3).header())
-    send_group(model, 0, 253, tlast=False)
+    send_group(model, 0, model.group_beats - 3, tlast=False)
     model.beat(True, 1, readout_header())
     assert model.counters["err_header"] == 1
-    assert list(model.valid[:, 0]) == [True] * 5 + [False] * 3
+    assert list(model.valid[:, 0]) == [True] * (model.slices - 3) + [False] * 3
 
 
 def test_cut_in_seed_frame_clears_valid():
     model = RgaModel()
     model.beat(True, 1, ahead_pose(1, 3).header())
-    send_group(model, 0, 256)
+    send_group(model, 0, model.group_beats)
     model.beat(True, 1, ahead_pose(0, 3).header())
     send_group(model, 0, 2)
     assert model.valid[:, 0].all()
@@ -264,10 +264,10 @@ def test_seed_tile_and_average():
     # Constant samples of 1000: a seed write gives 1000 where inside, then 3000 at k = 1
     model = RgaModel()
     model.beat(True, 1, ahead_pose(0, 1).header())
-    send_group(model, 0, 256, seed=1000)
+    send_group(model, 0, model.group_beats, seed=1000)
     first = model.visible_grid()[0, 0].copy()
     model.beat(True, 1, ahead_pose(0, 1).header())
-    send_group(model, 0, 256, seed=3000)
+    send_group(model, 0, model.group_beats, seed=3000)
     second = model.visible_grid()[0, 0]
     assert set(first.tolist()) <= {0, 1000}
     assert (first == 1000).all()
@@ -279,7 +279,7 @@ def test_behind_cells_are_floored_in_seed_tile():
     pose = Pose(1, 1, 4 << 16, 4 << 16, 0, 32767, 512, 512)
     model = RgaModel()
     model.beat(True, 1, pose.header())
-    send_group(model, 0, 256, seed=4000, r0=0, a0=-3)
+    send_group(model, 0, model.group_beats, seed=4000, r0=0, a0=-3)
     cells = model.visible_grid()[0, 0].reshape(16, 16)
     assert (cells[:8] == 0).all()
     assert (cells[8:] == 4000).all()
@@ -291,7 +291,7 @@ def test_reset_drops_readout_not_waited_for():
     model.drain()
     model.beat(True, 1, readout_header())
     model.reset()
-    assert len(model.expected_beats()) == 8192
+    assert len(model.expected_beats()) == 1024 * model.slices
 
 
 # FRAME LENGTH
@@ -327,7 +327,7 @@ def test_case_files(name):
     expected = read_case_lines(expected_path)
     assert all(len(line) == BEAT_DIGITS for line in expected)
     assert expected
-    assert len(expected) % 8192 == 0
-
     model = RgaModel()
+    assert len(expected) % (1024 * model.slices) == 0
+
     assert model.run_lines(lines) == expected
