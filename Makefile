@@ -28,7 +28,7 @@ help:
 	@echo "make place-slice      scan swap and chains, repair_design, detailed placement, floorplan targets, picture"
 	@echo "make abstract-slice   LEF abstract and SS timing view of the placed slice"
 	@echo "make synth-top        Yosys synthesis of rga_top with rga_slice as a black box"
-	@echo "make floorplan-top    top floorplan with eight slice abstracts"
+	@echo "make floorplan-top    top floorplan with the slice abstracts in two rows"
 	@echo "make ci               the landing checks: model tests, bench and mutants at both levels, the slice"
 	@echo "                      placed with its checks, and signoff --early on both levels"
 	@echo "THREADS=$(THREADS), output under $(BUILD)"

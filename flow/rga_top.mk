@@ -8,8 +8,9 @@ rga_top_synth := \
   BLACK_BOXES=rga_slice
 
 # FLOORPLAN
-# The spine strip is 40 um wide for about 700 east-west nets on M4 and M6, and
-# channels stay within the specification's 12 um.
+# Two rows of three slices either side of the spine. The spine strip is 40 um
+# wide for about 700 east-west nets on M4 and M6, and channels stay within the
+# specification's 12 um.
 rga_top_floorplan := \
   WEST_STRIP=120 \
   SPINE=40 \

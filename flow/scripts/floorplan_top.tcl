@@ -9,33 +9,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # OUTLINE
-# Two rows of four slices either side of the spine, the west strip for the
-# top's own logic, and narrow channels between slices and to the die edge.
-# The slice's size is that of its placed abstract.
+# Two rows of slices either side of the spine, the west strip for the top's
+# own logic, and narrow channels between slices and to the die edge. The
+# slice count comes from the netlist and the slice's size from its placed
+# abstract.
 set slice [$db findMaster rga_slice]
 set slice_width [expr {double([$slice getWidth]) / $dbu}]
 set slice_height [expr {double([$slice getHeight]) / $dbu}]
-set west $::env(WEST_STRIP)
-set spine $::env(SPINE)
-set channel $::env(CHANNEL)
-set edge $::env(EDGE_CHANNEL)
-
-set die_width [expr {$west + 4 * $slice_width + 3 * $channel + $edge}]
-set die_height [expr {2 * $edge + 2 * $slice_height + $spine}]
-set die_width [expr {ceil($die_width / 1.08) * 1.08}]
-set die_height [expr {ceil($die_height / 1.08) * 1.08}]
-set margin $::env(CORE_MARGIN)
-puts [format "FLOORPLAN die %.2f x %.2f um (%.2f:1), slice %.2f x %.2f um" \
-  $die_width $die_height [expr {$die_width / $die_height}] $slice_width $slice_height]
-
-initialize_floorplan -site $::env(SITE) \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
-source $::env(TRACKS_TCL)
-
-# SLICES
-# Slices 0 to 3 form the north row in R0 and 4 to 7 the south row in MX, so
-# that every slice's ports face the spine between the rows.
 set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rga_slice"} {
@@ -43,15 +23,40 @@ foreach inst [$block getInsts] {
     lappend slices [list $index [$inst getName]]
   }
 }
-if {[llength $slices] != 8} {
-  error "[llength $slices] slices found, 8 expected"
+set slice_count [llength $slices]
+if {$slice_count < 6 || $slice_count > 8 || $slice_count % 2 != 0} {
+  error "$slice_count slices found, 6 or 8 expected"
 }
+set columns [expr {$slice_count / 2}]
+
+set west $::env(WEST_STRIP)
+set spine $::env(SPINE)
+set channel $::env(CHANNEL)
+set edge $::env(EDGE_CHANNEL)
+
+set die_width [expr {$west + $columns * $slice_width + ($columns - 1) * $channel + $edge}]
+set die_height [expr {2 * $edge + 2 * $slice_height + $spine}]
+set die_width [expr {ceil($die_width / 1.08) * 1.08}]
+set die_height [expr {ceil($die_height / 1.08) * 1.08}]
+set margin $::env(CORE_MARGIN)
+puts [format "FLOORPLAN die %.2f x %.2f um (%.2f:1), %d slices of %.2f x %.2f um in two rows" \
+  $die_width $die_height [expr {$die_width / $die_height}] $slice_count $slice_width $slice_height]
+
+initialize_floorplan -site $::env(SITE) \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+source $::env(TRACKS_TCL)
+
+# SLICES
+# The lower half of the slice indices forms the north row in R0 and the upper
+# half the south row in MX, so that every slice's ports face the spine
+# between the rows.
 set north_y [expr {$die_height - $edge - $slice_height}]
 foreach entry [lsort -integer -index 0 $slices] {
   lassign $entry index name
-  set column [expr {$index % 4}]
+  set column [expr {$index % $columns}]
   set x [expr {$west + $column * ($slice_width + $channel)}]
-  if {$index < 4} {
+  if {$index < $columns} {
     place_macro -macro_name $name -location [list $x $north_y] -orientation R0
   } else {
     place_macro -macro_name $name -location [list $x $edge] -orientation MX
