@@ -8,6 +8,11 @@ surrounding blocks must do.
 Streams
 -------
 
+- The block is built with six slices, so the grid is 256 x 192 cells and a readout
+  is 6,144 beats. With the stream never idle a frame takes 8,192 cycles, during
+  which ``s_axis_tready`` is low for part of every group, and a readout with
+  ``m_axis_tready`` high runs at one beat a cycle.
+
 - The DSP drives ``s_axis_*`` with 400 ps of input delay and samples ``s_axis_tready``
   with 450 ps of output delay. The readout sink samples ``m_axis_*`` with 500 ps and
   drives ``m_axis_tready`` with 450 ps.
@@ -31,9 +36,18 @@ Resets and test
   cycles with ``tms`` high.
 - Memory BIST is run through the TAP (instruction MBIST). The grid is invalid after
   a run, so the next frame seeds it whatever its seed flag.
-- Scan: 36 chains, ``scan_in[4 s + c]`` to ``scan_out[4 s + c]`` through slice s and
-  chains 32 to 35 through the top. Shift at up to 100 MHz on ``clk`` with
+- Scan: 28 chains, ``scan_in[4 s + c]`` to ``scan_out[4 s + c]`` through slice s and
+  chains 24 to 27 through the top. Shift at up to 100 MHz on ``clk`` with
   ``scan_en`` and ``test_mode`` high.
+
+Outline
+-------
+
+The block is about 590 x 347 um: a 120 um west strip, two rows of three slices of
+148 x 148 um either side of a 40 um spine, 10 um channels between slices and 5 um
+at the die edge. Both streams, JTAG, reset and scan enter on the west edge and the
+clock at the southwest corner. This is the floorplan's outline and can still move
+at RTL freeze.
 
 Power
 -----

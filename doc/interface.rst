@@ -5,8 +5,8 @@ Bobbinet-RGA takes one range-azimuth log-power map a frame from the beamforming 
 on a 512-bit AXI4-Stream, warps it into a fixed Cartesian grid of 0.5 m cells and
 averages it there in the log domain. The grid is read back on a 128-bit AXI4-Stream.
 This document gives everything that is seen at the ports and registers, exactly
-enough to build a bit-exact model from. ``SLICES`` is 8 unless stated otherwise, and
-the grid is 256 cells wide and ``32 * SLICES`` cells deep.
+enough to build a bit-exact model from. ``SLICES`` is 6 unless stated otherwise, and
+the grid is 256 cells wide and ``32 * SLICES`` cells deep, which is 256 x 192 cells.
 
 Top-level ports
 ---------------
@@ -90,11 +90,11 @@ All ports are synchronous to ``clk`` unless the table says otherwise.
      - test mode; 0 in function mode
    * - ``scan_in``
      - in
-     - 36
+     - 4 * SLICES + 4 (28)
      - scan chain inputs
    * - ``scan_out``
      - out
-     - 36
+     - 4 * SLICES + 4 (28)
      - scan chain outputs
 
 Both streams follow AXI4-Stream: a beat is transferred on a rising edge of ``clk``
@@ -102,8 +102,9 @@ where valid and ready are both high. The block never asserts ``s_axis_tready`` o
 ``m_axis_tvalid`` while the logic behind that port is in reset or while memory BIST
 owns the macros.
 
-Scan chains 4s to 4s + 3 run through slice s, and chains 32 to 35 through the top's
-own flops. The chains are stitched after synthesis. In RTL, ``scan_out`` is tied low.
+Scan chains 4s to 4s + 3 run through slice s, and the last four chains (24 to 27)
+through the top's own flops. The chains are stitched after synthesis. In RTL,
+``scan_out`` is tied low.
 
 Ingress stream
 --------------
@@ -268,8 +269,12 @@ Throughput and back-pressure
   after it, so both are delivered complete and in order;
 - reset, and memory BIST owning the macros.
 
-With the stream never idle and the readout sink always ready, a frame takes
-1 + 32 * (1 + 32 * SLICES) cycles at SLICES = 8, which is 8,225 cycles.
+With the stream never idle and the readout sink always ready, a frame takes the
+longer of the stream's 1 + 32 * (1 + 32 * SLICES) beats and the slices' 32 tiles of
+256 gathers. At SLICES = 6 the stream needs 6,177 cycles and the gathers 8,192, so
+``s_axis_tready`` is low for part of every group while the slices wait for a free
+window half, and a frame takes 8,192 cycles. At SLICES = 8 the stream sets it at
+8,225 cycles.
 
 Readout stream
 --------------
@@ -459,13 +464,15 @@ is set at chip integration.
 MBIST data register. Capture-DR loads bit 0 with ``done`` and bits [64:1] with the
 fail bits, which read as 0 unless the run level and ``done`` are both high. Update-DR
 sets the run level to bit 0. Fail bit ``8 s + b`` belongs to slice s, where b is 0 to 3
-for window banks 0 to 3 and 4 to 7 for grid banks 0 to 3.
+for window banks 0 to 3 and 4 to 7 for grid banks 0 to 3. At SLICES = 6 the fail bits
+of slices 6 and 7 (bits [64:49] of the register) always read as 0.
 
 A run starts when the run level rises. The ``clk`` side then lowers
 ``s_axis_tready`` and ``m_axis_tvalid``, resets the datapath, and runs March C-
-(⇕w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0, with all-zero and all-one words) on all
-64 macros at once. ``done`` rises when every slice has finished, which takes about
-2,600 ``clk`` cycles. The macros stay with BIST until the run level is written to 0.
+(⇕w0; ⇑r0,w1; ⇑r1,w0; ⇓r0,w1; ⇓r1,w0; ⇕r0, with all-zero and all-one words) on
+all 8 * SLICES macros (48) at once. ``done`` rises when every slice has finished,
+which takes about 2,600 ``clk`` cycles. The macros stay with BIST until the run level
+is written to 0.
 The datapath then starts from its reset state: a BIST run clears everything in the
 ``clk`` domain that ``rst_n`` clears, except the BIST sequencer itself.
 

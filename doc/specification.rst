@@ -9,6 +9,13 @@ and averages it into the grid, G += (P - G) / 2^k. The grid is 256 cells wide an
 owns a band of 32 grid rows (32 tiles) and resolves one cell per cycle. The block
 runs at 1.0 GHz in ASAP7 at the SS corner (0.63 V, 100 C).
 
+We build SLICES = 6, a grid of 256 x 192 cells with 48 macros. The choice follows
+the first measured cell counts, 38,718 placed cells a slice and 27,767 synthesized
+cells at the top. Six slices come to about 260,000 cells, seven to about 300,000
+and eight to about 338,000, so six come nearest the specification's 240,000 placed
+cells. The top synthesized at six slices has 24,404 cells, which brings the block to
+about 257,000.
+
 What is seen at the ports, the packet formats and the arithmetic are in the
 interface document. This one covers the structure behind them.
 
@@ -203,9 +210,18 @@ Readout
 ``read_start`` makes the slice send its 1024 words in order, tile 0 word 0 first,
 each word as the interface document gives it. The slice sends a word only while it
 has a credit. It starts with one after reset, and the top returns one with each
-``read_credit`` as its return FIFO drains that slice's word. The top takes the words
-of all slices in readout order into an 8-word return FIFO, followed by the output
-register and a two-entry skid buffer.
+``read_credit`` as it takes that slice's word. The top keeps a return queue for each
+slice and takes the queues in readout order into its output register, which is
+followed by a two-entry skid buffer.
+
+A slice's next word can be taken at the earliest 6 cycles after the take that
+returned its credit. With fewer than 8 slices one credit therefore leaves no margin
+for a slice that waits on its grid bank, and a readout behind running updates slows
+down: in the frames run at SLICES = 6 one took 6,249 cycles for 6,144 beats with one
+credit and 6,144 with two. Below 8 slices the top gives each slice a second credit,
+as a single ``read_credit`` pulse in the third cycle after the arbiter leaves reset,
+which is the slice's second cycle out of reset. Each return queue holds one word a
+credit, two at SLICES = 6, so no word is ever dropped.
 
 The snapshot rule is kept at tile granularity inside the slice. At ``read_start`` the
 slice notes which tiles have complete windows whose updates are not yet written.
@@ -320,10 +336,11 @@ Clock distribution
 ------------------
 
 The ``clk`` pin is at the southwest corner, beside the SoC's clock generator. The
-top's trunk runs east below the spine on a route of its own, enters the spine at
-the centre channel and branches east and west to the slices' ``clk`` pins, which sit
-at the middle of each spine-facing edge. The longest route to a slice pin is about
-0.8 mm. The trunk uses a double-width, double-spacing rule on M6 and M7 and SLVT
+top's trunk runs east below the spine on a route of its own, enters the spine at the
+channel west of the middle slice column and branches east and west to the slices'
+``clk`` pins, which sit at the middle of each spine-facing edge. The longest route,
+to the east column, is about 0.7 mm (270 um east, 170 um north and 240 um along the
+spine). The trunk uses a double-width, double-spacing rule on M6 and M7 and SLVT
 buffers, placed in a band reserved for them in the spine, clear of the spine's
 registers.
 
@@ -351,13 +368,13 @@ The top's own flops are balanced to the mean arrival at the slices' flops.
 Floorplan
 ---------
 
-The top is about 2.2 to 1. Two rows of four slices sit either side of a horizontal
-spine strip of 40 um. Over the slices the top has only M7, which is vertical, so
-the strip carries about 700 east-west nets on M4 and M6 at under 80% of the usable
-tracks. Both streams enter on the west edge, where the ingress, readout arbiter,
-configuration, tile-seed generator and TAP sit in a west strip of about 120 um.
-Channels between slices and to the die edge are at most 12 um. Signals route on
-M1 to M7; M8 and M9 carry power from the bumps.
+Two rows of three slices sit either side of a horizontal spine strip of 40 um. Over
+the slices the top has only M7, which is vertical, so the strip carries about 700
+east-west nets on M4 and M6 at under 80% of the usable tracks. Both streams enter on
+the west edge, where the ingress, readout arbiter, configuration, tile-seed
+generator and TAP sit in a west strip of about 120 um. Channels between slices and
+to the die edge are at most 12 um. Signals route on M1 to M7; M8 and M9 carry power
+from the bumps.
 
 The bumps stand on a single 50 um lattice with VDD and VSS on alternate sites, so
 that no two bumps are closer than the specification's 50 um pitch. Each rail
@@ -373,9 +390,14 @@ near band of about 54 um holds the input registers, the four window banks around
 the gather within 30 um of the beat input register, and the polar unit. Slices
 route on M1 to M6, with power pins on M6.
 
-The first die estimate is 8 slices of 140 x 140 um, three 10 um channels, 5 um edge
-channels, the spine and the west strip, about 720 x 330 um. The outline is set at
-RTL freeze from the slice's measured cell area at 54%.
+The die follows from the placed slice, 147.96 um square. Across, the west strip,
+three slices, two 10 um channels and a 5 um edge channel come to 120 + 3 x 147.96 +
+2 x 10 + 5, which is 588.9 um. Up, two slices, the spine and two 5 um edge channels
+come to 2 x 147.96 + 40 + 2 x 5, which is 345.9 um. On the 1.08 um grid that is
+589.68 x 346.68 um, about 1.7 to 1. The 2.2 to 1 in the requirements assumed two
+rows of four slices. We do not pad the die to reach it, because the extra width
+would hold no cells. The outline is set at RTL freeze from the slice's measured cell
+area at 54%.
 
 Budgets
 -------
@@ -386,7 +408,8 @@ Budgets
    * - item
      - budget
    * - cells
-     - 28,000 a slice, 16,000 at the top; SLICES set after the first synthesis
+     - about 240,000 in all; measured 38,718 placed a slice and 27,767 synthesized at
+       the top, so SLICES = 6 (about 260,000)
    * - cycle at SS
      - 1,000 ps less 30 ps uncertainty and 5% OCV; placed WNS within 50 ps
    * - slice ports
@@ -394,7 +417,7 @@ Budgets
    * - port to bank
      - 8 cycles
    * - frame
-     - 8,225 cycles at SLICES = 8, goal at most 8,300
+     - 8,192 cycles at SLICES = 6 (8,225 at SLICES = 8), goal at most 8,300
    * - IR drop at virus power
      - 1.3% top and 0.3% slice (2.4% in all); 1.6% at clock cells over both levels
    * - SLVT

@@ -5,7 +5,9 @@ We check the RTL against a bit-exact Python model of the interface document
 (``model/rga_model.py``). The model writes each test case as a command file and an
 expected-readout file in ``tests/cases/``, and the top-level testbench
 (``tb/rga_tb.sv``) plays the commands into ``rga_top`` and compares every readout beat.
-The slices are tested where they stand, inside the top.
+The slices are tested where they stand, inside the top. The model, the cases and the
+testbench all use the design's SLICES = 6, so a group has 193 beats and a readout
+6,144.
 
 Case files
 ----------
