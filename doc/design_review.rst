@@ -4,7 +4,8 @@ Design review
 The plan was read by reviewers who had only the requirements and the plan, and who
 worked concrete cases through it. Each fault they could show is listed below with
 the fix that is now in the specification and the test or run that covers it. R1 to
-R16 come from the first review, R17 to R21 from a second one. The result column
+R16 come from the first review, R17 to R21 from a second one, and R22 from the
+change to six slices, worked through the same way. The result column
 gives what the named run showed at the commit recorded in the run table.
 
 .. list-table::
@@ -99,7 +100,8 @@ gives what the named run showed at the commit recorded in the run table.
        600 ps.
      - serious
      - Trunk on M6 and M7 with a double-width, double-spacing rule and SLVT buffers;
-       300 ps top, 260 ps slice, 40 ps margin.
+       300 ps top, 260 ps slice, 40 ps margin. At six slices the trunk enters west
+       of the middle column and its longest route is about 0.7 mm.
      - flat insertion and skew script after clock tree synthesis (not run yet)
    * - R14
      - The top took the whole clock-cell IR allowance, leaving none to the slices.
@@ -155,3 +157,13 @@ gives what the named run showed at the commit recorded in the run table.
        and the logic behind them is reset one cycle later.
      - bench runs ``reset_group``, ``reset_readout`` (ports change only after clock
        edges)
+   * - R22
+     - At SLICES = 6 a slice's slot comes round every 6 cycles, but its credit loop
+       takes about 8, so with one credit a slice a readout behind running updates
+       falls below one beat a cycle (6,249 cycles for 6,144 beats in the frames run).
+     - serious
+     - A second credit for each slice below eight slices, with a two-word return
+       queue per slice in place of the shared 8-word FIFO.
+     - bench run ``workload`` (6,144 beats in 6,144 cycles with ``m_axis_tready``
+       high); the bench's own rate check covers only readouts with no updates
+       running, so it does not yet guard this case
