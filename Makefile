@@ -10,6 +10,10 @@ include flow/rga_slice.mk
 include flow/rga_top.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
+
+# The slice is synthesized from its own files, so that a change to the top's
+# RTL does not place the slice again.
+SLICE_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rga_slice.json"))["files"]))')
 SLICE := $(BUILD)/rga_slice
 TOP := $(BUILD)/rga_top
 SCRIPTS := flow/scripts
@@ -46,10 +50,10 @@ endef
 run_openroad = /usr/bin/time -f '$(@F) %e s' -o $@.time $(OPENROAD) $(1) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }; cat $@.time
 
 # SLICE
-$(eval $(call stamp,$(SLICE)/synth.sha256,$(RTL) $(SCRIPTS)/synth.tcl $(SETTINGS),$(rga_slice_synth)))
+$(eval $(call stamp,$(SLICE)/synth.sha256,$(SLICE_RTL) $(SCRIPTS)/synth.tcl $(SETTINGS),$(rga_slice_synth)))
 $(SLICE)/1_synth.v: $(SLICE)/synth.sha256
 	@mkdir -p $(@D)
-	env DESIGN=rga_slice OUT_DIR=$(SLICE) RTL_FILES="$(RTL)" $(rga_slice_synth) \
+	env DESIGN=rga_slice OUT_DIR=$(SLICE) RTL_FILES="$(SLICE_RTL)" $(rga_slice_synth) \
 	  /usr/bin/time -f "synth %e s" yosys -q -l $(SLICE)/synth.log -c $(SCRIPTS)/synth.tcl
 	@cat $(SLICE)/synth_cells.txt
 
