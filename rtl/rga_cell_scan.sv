@@ -130,9 +130,11 @@ module rga_cell_scan (
   assign stale = last_word && !commit;
 
   // An abort drops the newest context when it belongs to the aborted window,
-  // unless the scanner finishes that context in the same cycle.
-  assign remove = window_abort && (slot_count != '0) && (context_tag[tail_slot] == load_tag)
-                  && !(pop && (slot_count == 2'd1));
+  // unless the scanner finishes that context in the same cycle. A flag marks
+  // that context, because a complete window four groups older has the same tag.
+  logic loading_context;
+
+  assign remove = window_abort && loading_context && !(pop && (slot_count == 2'd1));
 
   assign loading_tile = context_tile[tail_slot];
   assign seed_clear = (remove && context_seed[tail_slot]) || (stale && seed_data_q[12]);
@@ -148,10 +150,16 @@ module rga_cell_scan (
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_count <= '0;
+      loading_context <= 1'b0;
       head_slot <= '0;
       scan_index <= '0;
     end else begin
       slot_count <= slot_count + 2'(commit) - 2'(pop) - 2'(remove);
+      if (commit) begin
+        loading_context <= 1'b1;
+      end else if (window_abort || window_done || (pop && (slot_count == 2'd1))) begin
+        loading_context <= 1'b0;
+      end
       if (pop) begin
         head_slot <= (head_slot == 2'd2) ? 2'd0 : head_slot + 2'd1;
       end

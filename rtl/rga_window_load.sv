@@ -123,22 +123,21 @@ module rga_window_load (
 
   assign window_closing = last_row_writing || (beat_valid_q && (row_count == 5'd31));
 
-  // An abort of the next group can arrive while the last row is still being
-  // written. It is held until that window is done, so that it hits the
-  // window it belongs to.
-  logic abort_held;
+  // Aborts of the next groups can arrive while the last row is still being
+  // written, two of them in consecutive cycles when group headers with tlast
+  // follow each other. They are counted and applied one a cycle once that
+  // window is done, so that each hits the window it belongs to.
+  logic [1:0] aborts_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      abort_held <= 1'b0;
-    end else if (beat_abort_q && window_closing) begin
-      abort_held <= 1'b1;
-    end else if (!window_closing) begin
-      abort_held <= 1'b0;
+      aborts_held <= '0;
+    end else begin
+      aborts_held <= aborts_held + 2'(beat_abort_q) - 2'(window_abort);
     end
   end
 
-  assign window_abort = !window_closing && (beat_abort_q || abort_held);
+  assign window_abort = !window_closing && (beat_abort_q || (aborts_held != '0));
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -5,8 +5,9 @@ frame it takes a range-azimuth log-power map from the beamforming DSP on a
 512-bit AXI4-Stream, warps it by the ego-motion pose into a 256-cell-wide
 Cartesian grid of 0.5 m cells, resamples it bilinearly and averages it in the
 log domain, G += (P - G) / 2^k. The grid is read back on a 128-bit AXI4-Stream.
-The block targets ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): a top level and SLICES
-hardened grid slices, each with four window banks and four grid banks.
+The block targets ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): a top level and six
+hardened grid slices (SLICES = 6, a grid of 256 x 192 cells), each with four
+window banks and four grid banks, 48 macros in all.
 
 ![placed slice](runs/slice_placed.png)
 
@@ -21,13 +22,13 @@ The block is not signed off. It is placed, not routed.
 |---|---|---|---|
 | core clock at SS | 1,000 ps | slice placed: WNS -3.8 ps, TNS -35.8 ps (ideal clocks) | slice-place-1, 06c94d5 |
 | placed WNS before routing | within 50 ps | -3.8 ps | slice-place-1, 06c94d5 |
-| frame length | at most 8,300 cycles | 8,225 cycles (`FIGURE frame_cycles`) | bench run workload |
-| cells | about 240,000 in all | slice 33,667 at synthesis, 38,718 placed; top 27,767 at synthesis | slice-place-1, 06c94d5 |
+| frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
+| cells | about 240,000 in all | slice 33,667 at synthesis, 38,718 placed; top 24,404 at synthesis with six slices; about 257,000 in all | slice-place-1, 06c94d5; top at bae764e |
 | SLVT share | at most 32% | slice 8.6% placed, top 9.7% at synthesis | slice-place-1, 06c94d5 |
 | slice utilization | 54% at RTL freeze | 56.2% placed | slice-place-1, 06c94d5 |
 | insertion delay, skew | 600 ps, 100 ps | not measured: no clock tree yet | |
 | IR drop | 1.3% top, 0.3% slice | not measured: no power analysis yet | |
-| memory BIST through the TAP | all 64 macros | passes in RTL simulation, planted faults caught | bench runs mbist, mbist_stuck |
+| memory BIST through the TAP | every macro | passes on all 48 in RTL simulation, planted faults caught | bench runs mbist, mbist_stuck |
 
 ## Layout of the repository
 
@@ -64,5 +65,6 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 - Clock trees, routing, GDS, extraction and the full `signoff run` at both levels.
 - The top is floorplanned but not placed; its bump straps on M8 and M9 are not
   built.
-- SLICES stays at 8. The measured counts put the total nearest 240,000 placed
-  cells at SLICES = 6.
+- SLICES = 6 was set from the measured counts (6 x 38,718 + 24,404 is about
+  257,000; seven slices would give about 296,000). With three columns the die
+  comes out about 1.7 to 1, not the 2.2 to 1 of the eight-slice plan.
