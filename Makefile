@@ -149,10 +149,10 @@ test-model:
 	$(PYTHON) -m pytest -q tests/test_model.py
 
 function-slice:
-	signoff run signoff/rga_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
+	signoff run signoff/rga_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
 
 function-top:
-	signoff run signoff/rga_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
+	signoff run signoff/rga_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_top
 
 early-slice: $(SLICE)/3_4_dpl.legal
 	signoff run signoff/rga_slice.toml --early $(SLICE)/3_4_dpl.odb -j $(SIGNOFF_JOBS) --out build/signoff/early_slice
