@@ -39,6 +39,36 @@ estimate.
      - not routed
      - not routed
      - 11,941 um^2, 56.2%
+   * - `slice-place-2 <slice_place_2.rst>`_
+     - 8b31ea2
+     - rga_slice
+     - global placement
+     - -149.8
+     - -18,678
+     - not read
+     - not routed
+     - not routed
+     - 54%
+   * - `slice-place-2 <slice_place_2.rst>`_
+     - 8b31ea2
+     - rga_slice
+     - detailed placement
+     - -7.7
+     - -48.4
+     - +39.2
+     - not routed
+     - not routed
+     - 11,935 um^2, 56%
+   * - `slice-place-2 <slice_place_2.rst>`_
+     - 8b31ea2
+     - rga_top
+     - floorplan, six slices
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - die 589.68 x 346.68 um
    * - `top-floorplan-1 <slice_place_1.rst>`_
      - 06c94d5
      - rga_top

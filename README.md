@@ -11,7 +11,7 @@ window banks and four grid banks, 48 macros in all.
 
 ![placed slice](runs/slice_placed.png)
 
-The placed grid slice (run slice-place-1): grid banks against the far edge,
+The placed grid slice (run slice-place-2): grid banks against the far edge,
 window banks by the beat input registers, logic in light blue.
 
 The block is not signed off. It is placed, not routed.
@@ -20,12 +20,12 @@ The block is not signed off. It is placed, not routed.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice placed: WNS -3.8 ps, TNS -35.8 ps (ideal clocks) | slice-place-1, 06c94d5 |
-| placed WNS before routing | within 50 ps | -3.8 ps | slice-place-1, 06c94d5 |
+| core clock at SS | 1,000 ps | slice placed: WNS -7.7 ps, TNS -48.4 ps (ideal clocks) | slice-place-2, 8b31ea2 |
+| placed WNS before routing | within 50 ps | -7.7 ps | slice-place-2, 8b31ea2 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 33,667 at synthesis, 38,718 placed; top 24,404 at synthesis with six slices; about 257,000 in all | slice-place-1, 06c94d5; top at bae764e |
-| SLVT share | at most 32% | slice 8.6% placed, top 9.7% at synthesis | slice-place-1, 06c94d5 |
-| slice utilization | 54% at RTL freeze | 56.2% placed | slice-place-1, 06c94d5 |
+| cells | about 240,000 in all | slice 33,612 at synthesis, 38,632 placed; top 24,411 at synthesis; about 256,000 in all | slice-place-2, 8b31ea2 |
+| SLVT share | at most 32% | slice 8.0% placed, top 9.0% at synthesis | slice-place-2, 8b31ea2 |
+| slice utilization | 54% at RTL freeze | 56% placed | slice-place-2, 8b31ea2 |
 | insertion delay, skew | 600 ps, 100 ps | not measured: no clock tree yet | |
 | IR drop | 1.3% top, 0.3% slice | not measured: no power analysis yet | |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL simulation, planted faults caught | bench runs mbist, mbist_stuck |
@@ -74,6 +74,6 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 - Clock trees, routing, GDS, extraction and the full `signoff run` at both levels.
 - The top is floorplanned but not placed; its bump straps on M8 and M9 are not
   built.
-- SLICES = 6 was set from the measured counts (6 x 38,718 + 24,404 is about
-  257,000; seven slices would give about 296,000). With three columns the die
+- SLICES = 6 was set from the measured counts (6 x 38,632 + 24,411 is about
+  256,000; seven slices would give about 295,000). With three columns the die
   comes out about 1.7 to 1, not the 2.2 to 1 of the eight-slice plan.
