@@ -127,6 +127,17 @@ $(SLICE)/rga_slice.lef: $(SLICE)/abstract.sha256
 
 abstract-slice: $(SLICE)/rga_slice.lef
 
+POWER_ACTIVITY ?= 0.5
+
+# POWER ESTIMATE
+# Virus power of the placed slice from a set activity, before any simulation
+# of the netlist gives the real one.
+$(SLICE)/power.rpt: $(SLICE)/3_4_dpl.odb $(SCRIPTS)/power_estimate.tcl
+	env POWER_DB=$< POWER_ACTIVITY=$(POWER_ACTIVITY) SDC_FILE=$(SLICE_SDC) $(OPENROAD) $(SCRIPTS)/power_estimate.tcl > $@ 2>&1 || { tail -20 $@; exit 1; }
+	@grep '^POWER' $@
+
+power-slice: $(SLICE)/power.rpt
+
 # TOP
 $(eval $(call stamp,$(TOP)/synth.sha256,$(RTL) $(SCRIPTS)/synth.tcl $(SETTINGS) flow/rga_top.mk,$(rga_top_synth)))
 $(TOP)/1_synth.v: $(TOP)/synth.sha256

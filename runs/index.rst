@@ -79,3 +79,6 @@ estimate.
      - not routed
      - not routed
      - die 747.36 x 346.68 um
+
+The virus power estimate against the IR split is in
+`power-estimate-1 <power_estimate_1.rst>`_.

@@ -27,7 +27,7 @@ The block is not signed off. It is placed, not routed.
 | SLVT share | at most 32% | slice 8.0% placed, top 9.0% at synthesis | slice-place-2, 8b31ea2 |
 | slice utilization | 54% at RTL freeze | 56% placed | slice-place-2, 8b31ea2 |
 | insertion delay, skew | 600 ps, 100 ps | not measured: no clock tree yet | |
-| IR drop | 1.3% top, 0.3% slice | not measured: no power analysis yet | |
+| IR drop | 1.3% top, 0.3% slice | not measured; virus power estimated at 96 to 181 mW a slice (4.5 to 8.5 W/mm^2), which puts the split at risk | power-estimate-1, 8b31ea2 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL simulation, planted faults caught | bench runs mbist, mbist_stuck |
 
 ## Layout of the repository
