@@ -318,6 +318,13 @@ def case_malformed():
     case.frame(with_flags(AHEAD, 0, 1), mode=0, seed=0x3003)
     case.readout()
 
+    # Headers where payload is due, 17 in a row, so err_header passes 16
+    case.pose_packet(with_flags(AHEAD, 0, 1))
+    for tile in range(17):
+        case.group(tile, mode=0, seed=samples, beats=1, tlast=False)
+    case.group(17, mode=0, seed=samples)
+    case.status()
+
     # Group after tile 31, then err_type held at 255
     case.group(0, mode=0, seed=samples, beats=4, origins=([0] * slices, [0] * slices))
     for _ in range(260):
