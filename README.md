@@ -30,6 +30,14 @@ The block is not signed off. It is placed, not routed.
 | IR drop | 1.3% top, 0.3% slice | not measured; virus power estimated at 96 to 181 mW a slice (4.5 to 8.5 W/mm^2), which puts the split at risk | power-estimate-1, 8b31ea2 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL simulation, planted faults caught | bench runs mbist, mbist_stuck |
 
+## Verification
+
+At commit ff89349 all twelve bench runs pass at both levels under `signoff run
+--only lock,design,bench,coverage,mutants`. Coverage at the top is 99.4% of lines
+and 96.7% of branches; the top's benches catch 26 of 30 mutants and 18 of 20 in
+control logic, and the slice's pass the same bars. The model's 35 tests pass. No
+gate-level run has been made yet.
+
 ## Layout of the repository
 
 | folder | contents |
