@@ -5,7 +5,8 @@ The plan was read by reviewers who had only the requirements and the plan, and w
 worked concrete cases through it. Each fault they could show is listed below with
 the fix that is now in the specification and the test or run that covers it. R1 to
 R16 come from the first review, R17 to R21 from a second one, and R22 from the
-change to six slices, worked through the same way. The result column
+change to six slices, worked through the same way. R23 is a fault that showed in
+simulation of the RTL. The result column
 gives what the named run showed at the commit recorded in the run table.
 
 .. list-table::
@@ -167,3 +168,15 @@ gives what the named run showed at the commit recorded in the run table.
      - bench run ``workload`` (6,144 beats in 6,144 cycles with ``m_axis_tready``
        high); the bench's own rate check covers only readouts with no updates
        running, so it does not yet guard this case
+   * - R23
+     - In a seed frame a READOUT cuts a WINDOW GROUP short. The slices get the abort in
+       the same cycle as ``read_start``, or the group's context only after it, and
+       take the tile's clear as coming from a group behind the READOUT, so that
+       readout shows the tile's old data where it must read 0.
+     - serious
+     - The parser sends ``read_start`` only once the seed generator has sent the
+       contexts of the groups ahead of the READOUT, and a cycle after the abort of a
+       group that the READOUT cuts. The change is in the top's ingress alone, and
+       ``s_axis_tready`` stays low while the READOUT waits (40 cycles in the run).
+     - bench run ``aborts``, whose last seed frame has groups 5, 12 and 31 cut by the
+       READOUT after 100, 0 and 190 payload beats (15 errors before the fix)

@@ -267,6 +267,10 @@ Throughput and back-pressure
 - a READOUT has been accepted while another readout is running; the parser then
   holds until the running readout has sent its last beat, and starts the new one
   after it, so both are delivered complete and in order;
+- a READOUT has been accepted while the tile-seed generator is still sending the
+  contexts of earlier groups, or it cut a group short; the parser holds until those
+  contexts and the group's abort have gone out, so the slices see the abort before
+  ``read_start``;
 - reset, and memory BIST owning the macros.
 
 With the stream never idle and the readout sink always ready, a frame takes the

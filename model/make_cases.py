@@ -445,8 +445,28 @@ def case_aborts():
     case.pose_packet(with_flags(AHEAD, 0, 3))
     cut_groups(case, "fhhhfhhhfhhhfhhhfhhhf", 0x22)
     case.readout()
+    readout_cuts(case)
     case.end()
     return case, ""
+
+
+def readout_cuts(case):
+    case.frame(with_flags(AHEAD, 1, 3), mode=0, seed=0xA001)
+
+    # Seed frame with groups cut short by the READOUT itself: group 5 after 100
+    # payload beats, group 12 at its header, group 31 after 190 beats (slices 4
+    # and 5 abort). No readout runs at the cut, so the abort and read_start
+    # reach the slices in the same cycle.
+    cuts = {5: 100, 12: 0, 31: case.group_beats - 2}
+    case.pose_packet(with_flags(AHEAD, 1, 2))
+    for tile in range(TILES):
+        if tile in cuts:
+            case.drain()
+            case.group(tile, mode=0, seed=0xA002, beats=cuts[tile], tlast=False)
+            case.readout()
+        else:
+            case.group(tile, mode=0, seed=0xA002)
+    case.readout()
 
 
 CASES = (

@@ -107,7 +107,7 @@ module rga_ingress #(parameter int SLICES = 6) (
   assign readout_running = readout_busy || readout_start;
 
   // The parser holds the beat in the ingress register while a READOUT waits
-  // for the running one, while a deferred abort goes out, and while a group
+  // to start, while a deferred abort goes out, and while a group
   // header finds the seed generator's queue full. The ready register is low
   // in each of these cycles, so no beat is accepted behind a held one.
   assign group_hold = ingress_valid && ingress_user && (header_type == TYPE_GROUP) && seed_full;
@@ -213,11 +213,17 @@ module rga_ingress #(parameter int SLICES = 6) (
   end
 
   // READOUT REQUESTS
+  // A READOUT that follows a cut group waits until the seed generator has sent
+  // that group's contexts, and one that cuts a group itself goes out a cycle
+  // after the abort. A slice takes a tile clear that it sees after read_start
+  // as coming from a group behind the READOUT.
+  logic readout_blocked;
   logic readout_waiting_next;
   logic read_start_now;
 
-  assign read_start_now = !readout_running && (readout_waiting || readout_request);
-  assign readout_waiting_next = readout_running && (readout_waiting || readout_request);
+  assign readout_blocked = readout_running || seed_busy || header_cut;
+  assign read_start_now = !readout_blocked && (readout_waiting || readout_request);
+  assign readout_waiting_next = readout_blocked && (readout_waiting || readout_request);
 
   // DEAL REQUESTS
   always_comb begin

@@ -70,12 +70,6 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 
 ## Open items
 
-- Known fault: a READOUT that itself cuts a WINDOW GROUP short in a seed frame
-  leaves that tile's old data in the readout, where the interface specification
-  (Grid state) makes it read 0. The slice puts off the tile's clear until the
-  readout has read the tile. It was seen in directed simulations outside the
-  committed bench (a READOUT after payload beat 190 or 191 of group 31); no bench
-  run covers it yet.
 - The bench checks one readout beat a cycle only on readouts with no updates
   running, so it does not guard design review R22.
 
