@@ -23,6 +23,9 @@ OPENROAD := openroad -no_init -exit
 PYTHON ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 4
 
+
+.PHONY: cts-slice grt-slice route-slice final-slice place-top cts-top grt-top route-top final-top
+.PHONY: bumps-top bumps-check signoff signoff-slice signoff-top targets
 .PHONY: help ci test-model function-slice function-top early-slice early-top synth-slice floorplan-slice gpl-slice place-slice abstract-slice synth-top floorplan-top clean-flow FORCE
 
 help:
@@ -30,9 +33,14 @@ help:
 	@echo "make floorplan-slice  slice floorplan: macros, pins, taps and power grid"
 	@echo "make gpl-slice        through global placement, then the setup, macro and supply checks"
 	@echo "make place-slice      scan swap and chains, repair_design, detailed placement, floorplan targets, picture"
-	@echo "make abstract-slice   LEF abstract and SS timing view of the placed slice"
+	@echo "make cts-slice        clock tree, then setup and hold repair"
+	@echo "make grt-slice        global route and repair on its parasitics"
+	@echo "make route-slice      detailed route and fill"
+	@echo "make final-slice      final database, netlists, GDS, abstract, timing views and picture"
+	@echo "make abstract-slice   LEF abstract and SS, TT and FF timing views of the routed slice"
 	@echo "make synth-top        Yosys synthesis of rga_top with rga_slice as a black box"
 	@echo "make floorplan-top    top floorplan with the slice abstracts in two rows"
+	@echo "make signoff         every level to GDS, signoff on each, then the project's own checks"
 	@echo "make ci               the landing checks: model tests, bench and mutants at both levels, the slice"
 	@echo "                      placed with its checks, and signoff --early on both levels"
 	@echo "THREADS=$(THREADS), output under $(BUILD)"
@@ -117,15 +125,54 @@ floorplan-slice: $(SLICE)/2_floorplan.odb
 gpl-slice: $(SLICE)/3_1_gpl.checked
 place-slice: $(SLICE)/3_1_gpl.checked $(SLICE)/3_4_dpl.legal $(SLICE)/3_4_dpl.targets $(SLICE)/placed.png
 
-# SLICE VIEWS
-# The top reads the placed slice as an abstract and an SS timing view,
-# written in a session of its own without the SDC's driving cell.
-$(eval $(call stamp,$(SLICE)/abstract.sha256,$(SLICE)/3_4_dpl.odb $(SLICE_SDC) $(SCRIPTS)/abstract.tcl $(SETTINGS),))
-$(SLICE)/rga_slice.lef: $(SLICE)/abstract.sha256
-	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 \
-	  $(call run_openroad,$(SCRIPTS)/abstract.tcl)
+# SLICE CLOCK TREE AND ROUTING
+$(eval $(call stamp,$(SLICE)/cts.sha256,$(SLICE)/3_4_dpl.odb $(SLICE_SDC) $(SCRIPTS)/cts.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
+$(SLICE)/4_cts.odb: $(SLICE)/cts.sha256
+	env CTS_INPUT=3_4_dpl DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) $(rga_slice_cts) \
+	  $(call run_openroad,$(SCRIPTS)/cts.tcl)
+	@grep -E '^(tns|wns|worst slack|CTS)' $@.log | head -20
 
-abstract-slice: $(SLICE)/rga_slice.lef
+$(eval $(call stamp,$(SLICE)/grt.sha256,$(SLICE)/4_cts.odb $(SLICE_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts) $(rga_slice_route)))
+$(SLICE)/5_1_grt.odb: $(SLICE)/grt.sha256
+	env ROUTE_STAGE=global DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_route) \
+	  $(call run_openroad,$(SCRIPTS)/route.tcl)
+	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
+
+$(eval $(call stamp,$(SLICE)/drt.sha256,$(SLICE)/5_1_grt.odb $(SLICE_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_route)))
+$(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
+	env ROUTE_STAGE=detail DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_route) \
+	  $(call run_openroad,$(SCRIPTS)/route.tcl)
+	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
+
+# SLICE VIEWS
+# The abstract and netlists come from the routed database, then one timing
+# view a corner, each in a session of its own and without the SDC's driving
+# cell.
+$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(SLICE)/final.odb: $(SLICE)/finish.sha256
+	env DESIGN=rga_slice OUT_DIR=$(SLICE) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
+	@grep '^FINAL' $@.log
+
+$(SLICE)/final.gds: $(SLICE)/final.odb $(SCRIPTS)/gds.sh
+	env DESIGN=rga_slice $(SCRIPTS)/gds.sh $(SLICE) $(CELL_GDS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+
+$(SLICE)/rga_slice.lef: $(SLICE)/final.odb
+
+$(SLICE)/rga_slice_%.lib: $(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl
+	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* \
+	  LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
+
+SLICE_VIEWS := $(SLICE)/rga_slice.lef $(SLICE)/rga_slice_SS.lib $(SLICE)/rga_slice_TT.lib $(SLICE)/rga_slice_FF.lib
+
+$(SLICE)/routed.png: $(SLICE)/final.odb $(SCRIPTS)/image.py
+	klayout -b -r $(SCRIPTS)/image.py -rd def_file=$(SLICE)/final.def -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd size=600 -rd image=$@
+
+cts-slice: $(SLICE)/4_cts.odb
+grt-slice: $(SLICE)/5_1_grt.odb
+route-slice: $(SLICE)/5_2_route.odb
+final-slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/routed.png
+abstract-slice: $(SLICE_VIEWS)
 
 POWER_ACTIVITY ?= 0.5
 
@@ -152,8 +199,91 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	  $(call run_openroad,$(SCRIPTS)/floorplan_top.tcl)
 	@grep '^FLOORPLAN' $@.log
 
+TOP_BLOCKS := BLOCK_LEFS=$(SLICE)/rga_slice.lef BLOCK_LIBS=$(SLICE)/rga_slice_SS.lib
+
+$(eval $(call stamp,$(TOP)/gpl.sha256,$(TOP)/2_floorplan.odb $(SLICE)/rga_slice_SS.lib $(TOP_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_top_place)))
+$(TOP)/3_1_gpl.odb: $(TOP)/gpl.sha256
+	env PLACE_STAGE=global DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
+	  $(call run_openroad,$(SCRIPTS)/place.tcl)
+	@grep -E '^(tns|wns|cells)' $@.log
+
+$(eval $(call stamp,$(TOP)/scan.sha256,$(TOP)/3_1_gpl.odb $(SCRIPTS)/scan.tcl $(SETTINGS),$(rga_top_scan)))
+$(TOP)/3_2_scan.odb: $(TOP)/scan.sha256
+	env OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_scan) $(call run_openroad,$(SCRIPTS)/scan.tcl)
+	@grep '^SCAN' $@.log
+
+$(eval $(call stamp,$(TOP)/repair.sha256,$(TOP)/3_2_scan.odb $(TOP_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_top_place)))
+$(TOP)/3_3_repair.odb: $(TOP)/repair.sha256
+	env PLACE_STAGE=repair DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
+	  $(call run_openroad,$(SCRIPTS)/place.tcl)
+	@grep -E '^(tns|wns|cells)' $@.log
+
+$(eval $(call stamp,$(TOP)/dpl.sha256,$(TOP)/3_3_repair.odb $(TOP_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_top_place)))
+$(TOP)/3_4_dpl.odb: $(TOP)/dpl.sha256
+	env PLACE_STAGE=detail DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
+	  $(call run_openroad,$(SCRIPTS)/place.tcl)
+	@grep -E '^(tns|wns|cells|Design area)' $@.log
+
+$(eval $(call stamp,$(TOP)/cts.sha256,$(TOP)/3_4_dpl.odb $(TOP_SDC) $(SCRIPTS)/cts.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
+$(TOP)/4_cts.odb: $(TOP)/cts.sha256
+	env CTS_INPUT=3_4_dpl DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) \
+	  $(call run_openroad,$(SCRIPTS)/cts.tcl)
+	@grep -E '^(tns|wns|worst slack|CTS)' $@.log | head -20
+
+$(eval $(call stamp,$(TOP)/trunk.sha256,$(TOP)/4_cts.odb $(SCRIPTS)/trunk.tcl $(SETTINGS),$(rga_top_cts)))
+$(TOP)/4_1_trunk.odb: $(TOP)/trunk.sha256
+	env OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_cts) $(call run_openroad,$(SCRIPTS)/trunk.tcl)
+	@grep '^TRUNK' $@.log
+
+$(eval $(call stamp,$(TOP)/grt.sha256,$(TOP)/4_1_trunk.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_route)))
+$(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
+	env ROUTE_STAGE=global ROUTE_INPUT=4_1_trunk DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
+	  $(call run_openroad,$(SCRIPTS)/route.tcl)
+	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
+
+$(eval $(call stamp,$(TOP)/drt.sha256,$(TOP)/5_1_grt.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_top_place) $(rga_top_route)))
+$(TOP)/5_2_route.odb: $(TOP)/drt.sha256
+	env ROUTE_STAGE=detail DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
+	  $(call run_openroad,$(SCRIPTS)/route.tcl)
+	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
+
+$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(TOP)/final.odb: $(TOP)/finish.sha256
+	env DESIGN=rga_top OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
+	@grep '^FINAL' $@.log
+
+$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds $(SCRIPTS)/gds.sh
+	env DESIGN=rga_top BLOCK_LEFS=$(SLICE)/rga_slice.lef $(SCRIPTS)/gds.sh $(TOP) $(CELL_GDS) $(SLICE)/final.gds > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+
+$(TOP)/routed.png: $(TOP)/final.odb $(SCRIPTS)/image.py
+	klayout -b -r $(SCRIPTS)/image.py -rd def_file=$(TOP)/final.def \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SLICE)/rga_slice.lef" -rd size=900 -rd image=$@
+
+# BUMPS
+# signoff feeds the top's IR analysis at the bump sites, which the committed
+# signoff/rga_top_bumps.toml lists. It is generated from the floorplan, and a
+# sign-off run fails if the floorplan has moved away from it.
+BUMP_SETTINGS := BUMP_PITCH=50 BUMP_PAD=20 BUMP_LAYER=M9
+
+$(TOP)/bumps.toml: $(TOP)/2_floorplan.odb $(SCRIPTS)/bumps.tcl
+	env BUMP_DB=$< BUMP_TOML=$@ $(TOP_BLOCKS) $(BUMP_SETTINGS) $(OPENROAD) $(SCRIPTS)/bumps.tcl > $@.log 2>&1 \
+	  || { tail -20 $@.log; exit 1; }
+	@grep '^BUMPS' $@.log
+
+bumps-top: $(TOP)/bumps.toml
+	cp $< signoff/rga_top_bumps.toml
+
+bumps-check: $(TOP)/bumps.toml
+	cmp $< signoff/rga_top_bumps.toml
+
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb
+place-top: $(TOP)/3_4_dpl.odb
+cts-top: $(TOP)/4_cts.odb
+grt-top: $(TOP)/5_1_grt.odb
+route-top: $(TOP)/5_2_route.odb
+final-top: $(TOP)/final.gds $(TOP)/routed.png
 
 # CONTINUOUS INTEGRATION
 test-model:
@@ -177,3 +307,20 @@ ci: test-model
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# SIGN-OFF
+# Every level is built to GDS and judged by signoff, the slice first, since
+# the top's levels check reads its run. The project's own checks follow.
+# Each part runs even when an earlier one fails, and make reports the failure.
+signoff-slice: $(SLICE)/final.gds $(SLICE_VIEWS)
+	signoff run signoff/rga_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rga_slice
+
+signoff-top: $(TOP)/final.gds bumps-check
+	signoff run signoff/rga_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rga_top
+
+targets: $(SLICE)/final.odb $(TOP)/final.odb checks/targets.tcl
+	env SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb UTILIZATION=54 UTILIZATION_TOLERANCE=8 \
+	  SLVT_MAX=32 CHANNEL_MAX=12 $(OPENROAD) checks/targets.tcl
+
+signoff:
+	$(MAKE) -k --no-print-directory signoff-slice signoff-top targets $(OWN_CHECKS)

@@ -1,10 +1,12 @@
 # MODE
 # SIGNOFF_MODE selects func or shift. Times are in ps and capacitances in fF.
-set mode func
+# The flow reads it with no mode, which times the function clock with scan
+# and test mode free, so that repair also sees the shift paths for hold.
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set period [dict get {func 1000 shift 10000} $mode]
+set period [dict get {flow 1000 func 1000 shift 10000} $mode]
 
 # CLOCKS
 create_clock -name clk -period $period [get_ports clk]
@@ -24,9 +26,11 @@ set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # MODES
 # Function mode holds scan and test mode off, shift mode holds both on.
-set test_value [dict get {func 0 shift 1} $mode]
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]
+if {$mode ne "flow"} {
+  set test_value [dict get {func 0 shift 1} $mode]
+  set_case_analysis $test_value [get_ports scan_en]
+  set_case_analysis $test_value [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 # Timing views are written without the driver, which write_timing_model would

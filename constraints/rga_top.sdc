@@ -1,10 +1,12 @@
 # MODE
 # SIGNOFF_MODE selects func or shift. Times are in ps and capacitances in fF.
-set mode func
+# The flow reads it with no mode, which times the function clock with scan
+# and test mode free, so that repair also sees the shift paths for hold.
+set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
 }
-set period [dict get {func 1000 shift 10000} $mode]
+set period [dict get {flow 1000 func 1000 shift 10000} $mode]
 set tck_period 20000
 
 # CLOCKS
@@ -29,9 +31,11 @@ if {[llength $typical_only]} {
 
 # MODES
 # Function mode holds scan and test mode off, shift mode holds both on.
-set test_value [dict get {func 0 shift 1} $mode]
-set_case_analysis $test_value [get_ports scan_en]
-set_case_analysis $test_value [get_ports test_mode]
+if {$mode ne "flow"} {
+  set test_value [dict get {func 0 shift 1} $mode]
+  set_case_analysis $test_value [get_ports scan_en]
+  set_case_analysis $test_value [get_ports test_mode]
+}
 
 # DRIVERS AND LOADS
 if {![info exists ::env(TIMING_VIEW)]} {
@@ -48,16 +52,16 @@ set shift_budget [expr {0.4 * $period}]
 
 # INGRESS STREAM
 set ingress [get_ports {s_axis_tdata[*] s_axis_tuser s_axis_tvalid s_axis_tlast}]
-set_input_delay {*}$clk_edge -max [expr {$mode eq "func" ? 400 : $shift_budget}] $ingress
+set_input_delay {*}$clk_edge -max [expr {$mode ne "shift" ? 400 : $shift_budget}] $ingress
 set_input_delay {*}$clk_edge -min 0 $ingress
-set_output_delay {*}$clk_edge -max [expr {$mode eq "func" ? 450 : $shift_budget}] [get_ports s_axis_tready]
+set_output_delay {*}$clk_edge -max [expr {$mode ne "shift" ? 450 : $shift_budget}] [get_ports s_axis_tready]
 set_output_delay {*}$clk_edge -min 0 [get_ports s_axis_tready]
 
 # READOUT STREAM
 set readout [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast}]
-set_output_delay {*}$clk_edge -max [expr {$mode eq "func" ? 500 : $shift_budget}] $readout
+set_output_delay {*}$clk_edge -max [expr {$mode ne "shift" ? 500 : $shift_budget}] $readout
 set_output_delay {*}$clk_edge -min 0 $readout
-set_input_delay {*}$clk_edge -max [expr {$mode eq "func" ? 450 : $shift_budget}] [get_ports m_axis_tready]
+set_input_delay {*}$clk_edge -max [expr {$mode ne "shift" ? 450 : $shift_budget}] [get_ports m_axis_tready]
 set_input_delay {*}$clk_edge -min 0 [get_ports m_axis_tready]
 
 # JTAG
@@ -76,6 +80,15 @@ set_input_delay {*}$clk_edge -max $test_budget $scan_inputs
 set_input_delay {*}$clk_edge -min 0 $scan_inputs
 set_output_delay {*}$clk_edge -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
+
+# Function mode holds scan_en at 0, so no scan flop selects its scan input and
+# scan_out carries no data that is sampled. The slices' chains reach the west
+# edge across half the die, which a 1 ns cycle can't cover, so their setup is
+# timed in shift mode alone. Hold stays checked in both modes.
+if {$mode ne "shift"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to [get_ports {scan_out[*]}]
+}
 
 # RESETS
 # rst_n and trst_n are asynchronous to both clocks. rst_n enters through the

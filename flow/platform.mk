@@ -43,3 +43,9 @@ export ABC_LOAD_FF := 3.898
 export SET_RC_TCL := $(PLATFORM_DIR)/setRC.tcl
 export TRACKS_TCL := $(PLATFORM_DIR)/openRoad/make_tracks.tcl
 export SITE := asap7sc7p5t
+
+# ROUTING AND FINISHING
+export FILL_CELLS := $(foreach vt,$(VT_LIST),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
+export RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+export CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+export PYTHON_EXE ?= /opt/eda/bin/python

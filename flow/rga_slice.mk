@@ -40,6 +40,7 @@ rga_slice_scan := \
   SCAN_CHAINS=4 \
   SCAN_BAND=10 \
   SCAN_EXCLUDE= \
+  SCAN_CHAIN_BASE=0 \
   SCAN_CHAIN_MAX=1300
 
 # FLOORPLAN TARGETS
@@ -50,3 +51,21 @@ rga_slice_targets := \
   UTILIZATION_TOLERANCE=8 \
   GRID_CHANNEL_MIN=30 \
   WINDOW_DISTANCE_MAX=30
+
+# CLOCK TREE
+# LVT buffers on M4 to M6, timed with M5's resistance. The slice's share of the
+# flat budget is 260 ps of insertion and 40 ps of skew.
+rga_slice_cts := \
+  CLOCK_RC_LAYER=M5 \
+  CTS_HELD_MACROS=fake* \
+  CTS_ROOT_BUF=BUFx12f_ASAP7_75t_L \
+  CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
+  CTS_CLUSTER_SIZE=20 \
+  CTS_CLUSTER_DIAMETER=40 \
+  SETUP_MARGIN=10 \
+  HOLD_MARGIN=10
+
+# ROUTING
+rga_slice_route := \
+  LAYER_ADJUSTMENT=0.25 \
+  M2_ADJUSTMENT=0.4

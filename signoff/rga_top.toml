@@ -1,4 +1,4 @@
-include = "signoff/rga_top.limits.toml"
+include = ["signoff/rga_top.limits.toml", "signoff/rga_top_bumps.toml"]
 design = "designs/rga_top.json"
 patience = 4
 
@@ -30,6 +30,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 name = "rga_slice"
 lef = "build/flow/rga_slice/rga_slice.lef"
 gds = "build/flow/rga_slice/final.gds"
+lib = { slow = "build/flow/rga_slice/rga_slice_SS.lib", typical = "build/flow/rga_slice/rga_slice_TT.lib", fast = "build/flow/rga_slice/rga_slice_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

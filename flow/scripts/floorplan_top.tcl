@@ -98,13 +98,14 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # POWER GRID
 # The top's cells get followpins and M5 and M6 straps. M7 straps cross the
 # whole die and join the slices' M6 power pins. pdngen's M6 to M7 vias stand
-# closer than the deck allows, so the cut pitch is set.
+# closer than the deck allows, so the cut pitch is set. Power pins are the M9
+# straps.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-define_pdn_grid -name core -voltage_domains CORE -pins M7
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
@@ -114,6 +115,17 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $::env(M6_M7_CUT_PITCH)
+
+# BUMP STRAPS
+# M8 and M9 form a dense mesh of alternating VDD and VSS straps, so that a
+# bump of either rail lands on straps of its own net wherever it stands on the
+# lattice. M9's vias from M8 need a wider cut pitch than pdngen's default.
+add_pdn_stripe -grid core -layer M8 -width $::env(BUMP_STRAP_WIDTH) -pitch $::env(BUMP_STRAP_PITCH) \
+  -spacing [expr {$::env(BUMP_STRAP_PITCH) / 2.0 - $::env(BUMP_STRAP_WIDTH)}] -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width $::env(BUMP_STRAP_WIDTH) -pitch $::env(BUMP_STRAP_PITCH) \
+  -spacing [expr {$::env(BUMP_STRAP_PITCH) / 2.0 - $::env(BUMP_STRAP_WIDTH)}] -offset 1.0
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(M8_M9_CUT_PITCH)
 
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rga_slice \
   -halo [lrepeat 4 $::env(SLICE_HALO)]

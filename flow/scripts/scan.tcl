@@ -14,7 +14,13 @@ set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![regexp {^DFFHQN(x\d)_(.*)$} [[$inst getMaster] getName] -> drive suffix]} continue
-  if {[lsearch -regexp $::env(SCAN_EXCLUDE) $name] >= 0} continue
+  set excluded 0
+  foreach pattern $::env(SCAN_EXCLUDE) {
+    if {[regexp $pattern $name]} {
+      set excluded 1
+    }
+  }
+  if {$excluded} continue
 
   set connections {}
   foreach iterm [$inst getITerms] {
@@ -62,9 +68,11 @@ foreach side [list [lrange $flops 0 [expr {$half - 1}]] [lrange $flops $half end
 
 set band [expr {round($::env(SCAN_BAND) * [$block getDbUnitsPerMicron])}]
 set lengths {}
-for {set chain 0} {$chain < [llength $chains]} {incr chain} {
+set base $::env(SCAN_CHAIN_BASE)
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [expr {$base + $index}]
   set ordered {}
-  foreach flop [lindex $chains $chain] {
+  foreach flop [lindex $chains $index] {
     lassign $flop inst x y
     set row [expr {$y / $band}]
     set key [expr {$row % 2 ? -$x : $x}]
@@ -96,6 +104,33 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   lappend lengths [llength $ordered]
 }
 puts "SCAN chain lengths [join $lengths { }]"
+
+# BLOCK CHAINS
+# A hardened block's chains leave it at its own scan_out pins, which the RTL
+# leaves open, and go straight to the top's ports in block order.
+set block_chains 0
+foreach inst [$block getInsts] {
+  if {![regexp {g_slice\\?\[(\d+)\\?\]} [$inst getName] -> slice]} continue
+  if {![[$inst getMaster] isBlock]} continue
+  for {set index 0} {$index < $::env(SCAN_CHAINS)} {incr index} {
+    set chain [expr {$slice * $::env(SCAN_CHAINS) + $index}]
+    set out [$block findBTerm "scan_out\[$chain\]"]
+    set tie [$out getNet]
+    set pin [$inst findITerm "scan_out\[$index\]"]
+    if {[$pin getNet] eq "NULL"} {
+      $pin connect [odb::dbNet_create $block "[$inst getName]_scan_out_$index"]
+    }
+    $out disconnect
+    $out connect [$pin getNet]
+    if {$tie ne "NULL" && [llength [$tie getBTerms]] == 0 && [llength [$tie getITerms]] == 1} {
+      set driver [[lindex [$tie getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+    incr block_chains
+  }
+}
+puts "SCAN $block_chains block chains joined to the ports"
 
 # Cells that were added or resized join the supplies
 global_connect
