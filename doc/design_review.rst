@@ -177,6 +177,6 @@ gives what the named run showed at the commit recorded in the run table.
      - The parser sends ``read_start`` only once the seed generator has sent the
        contexts of the groups ahead of the READOUT, and a cycle after the abort of a
        group that the READOUT cuts. The change is in the top's ingress alone, and
-       ``s_axis_tready`` stays low while the READOUT waits (40 cycles in the run).
+       ``s_axis_tready`` stays low while the READOUT waits (about 40 cycles in the run).
      - bench run ``aborts``, whose last seed frame has groups 5, 12 and 31 cut by the
        READOUT after 100, 0 and 190 payload beats (15 errors before the fix)

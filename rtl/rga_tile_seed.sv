@@ -25,12 +25,13 @@ module rga_tile_seed #(parameter int SLICES = 6) (
   output logic [SLICES-1:0]       seed_valid,
   output logic [31:0]             seed_data);
 
-  localparam int STAGES = 4;
+  localparam int STAGES = 5;
 
   // CONTROL PIPELINE
-  // Stage 1 holds the operands, 2 the partial products, 3 the products and 4
-  // the seed, and every word of a slice travels through all four, so the
-  // output register finds seed_x and seed_y in stage 4 when their turn comes.
+  // Stage 1 holds the lower operand halves, 2 the operands and Booth digits,
+  // 3 the compressed rows, 4 the chunk sums and 5 the seed. Every word of a
+  // slice travels through all five, so the output register finds seed_x and
+  // seed_y in stage 5 when their turn comes.
   logic              stage_valid [1:STAGES];
   logic [2:0]        stage_slice [1:STAGES];
   logic [2:0]        stage_word [1:STAGES];
@@ -149,72 +150,160 @@ module rga_tile_seed #(parameter int SLICES = 6) (
   // OPERANDS
   // Word 0 is seed_x = (dx sin - dy cos) >> 15 and word 1 is
   // seed_y = (dx cos + dy sin) >> 15, so multiplier 0 always takes dx and
-  // multiplier 1 always takes dy.
-  logic        seed_issue;
-  logic [31:0] cell_x;
-  logic [31:0] cell_y;
-  logic [31:0] operand_dx;
-  logic [31:0] operand_dy;
-  logic [15:0] factor_dx;
-  logic [15:0] factor_dy;
-  logic        subtract [2:3];
+  // multiplier 1 always takes dy. The differences are taken a half at a
+  // time, and the upper half takes the borrow of the lower one a stage later.
+  logic                    seed_issue;
+  logic [1:0][31:0]        cell_centre;
+  logic [1:0][31:0]        position;
+  logic [1:0][16:0]        operand_low;         // borrow and lower half
+  logic [1:0][15:0]        operand_high_start;  // upper half before the borrow
+  logic [1:0][15:0]        factor;
 
   assign seed_issue = issuing && (issue_word < 3'd2);
-  assign cell_x = {9'd0, active_tile[3:0], 4'd0, 1'b1, 14'd0};
-  assign cell_y = {9'd0, issue_slice, active_tile[4], 4'd0, 1'b1, 14'd0};
+  assign cell_centre[0] = {9'd0, active_tile[3:0], 4'd0, 1'b1, 14'd0};
+  assign cell_centre[1] = {9'd0, issue_slice, active_tile[4], 4'd0, 1'b1, 14'd0};
+  assign position[0] = pose_x;
+  assign position[1] = pose_y;
 
   always_ff @(posedge clk) begin
     if (seed_issue) begin
-      operand_dx <= cell_x - pose_x;
-      operand_dy <= cell_y - pose_y;
-      factor_dx <= (issue_word == 3'd0) ? pose_sin : pose_cos;
-      factor_dy <= (issue_word == 3'd0) ? pose_cos : pose_sin;
+      for (int side = 0; side < 2; side++) begin
+        operand_low[side] <= {1'b0, cell_centre[side][15:0]} - {1'b0, position[side][15:0]};
+        operand_high_start[side] <= cell_centre[side][31:16] - position[side][31:16];
+      end
+      factor[0] <= (issue_word == 3'd0) ? pose_sin : pose_cos;
+      factor[1] <= (issue_word == 3'd0) ? pose_cos : pose_sin;
     end
   end
 
-  // PARTIAL PRODUCTS
-  // Each 32 x 16 product is split into four 16 x 8 partial products, one
-  // register stage, then summed modulo 2^47, which keeps every bit that
+  // BOOTH DIGITS
+  // Each factor is recoded into eight radix-4 digits from -2 to 2. For
+  // seed_x every digit of multiplier 1 changes sign, so the two products
+  // are always added.
+  logic [1:0][31:0]      operand;
+  logic [1:0][16:0]      factor_bits;
+  logic [1:0][7:0][2:0]  digit_bits;
+  logic [1:0][7:0]       digit_one;
+  logic [1:0][7:0]       digit_two;
+  logic [1:0][7:0]       digit_negative;
+  logic                  subtract;
+
+  assign subtract = stage_word[1] == 3'd0;
+
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      factor_bits[side] = {factor[side], 1'b0};
+      for (int digit = 0; digit < 8; digit++) begin
+        digit_bits[side][digit] = factor_bits[side][2*digit+2 -: 3];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int side = 0; side < 2; side++) begin
+      operand[side] <= {operand_high_start[side] - 16'(operand_low[side][16]), operand_low[side][15:0]};
+      for (int digit = 0; digit < 8; digit++) begin
+        digit_one[side][digit] <= digit_bits[side][digit][1] ^ digit_bits[side][digit][0];
+        digit_two[side][digit] <= (digit_bits[side][digit] == 3'b100) || (digit_bits[side][digit] == 3'b011);
+        digit_negative[side][digit] <= digit_bits[side][digit][2] ^ (subtract && (side == 1));
+      end
+    end
+  end
+
+  // COMPRESSION
+  // The 16 digit rows and the two rows of negation bits are reduced to four
+  // rows by carry-save adders. No carry runs further than 6 bits in any stage,
+  // because synthesis maps a wide adder that fits the cycle as a ripple chain
+  // that fills it. Everything is kept modulo 2^48, which holds every bit that
   // survives the shift by 15 and the truncation to 32 bits.
-  logic [1:0][31:0]        operand;
-  logic [1:0][15:0]        factor;
-  logic [1:0][23:0]        low_low;
-  logic signed [1:0][24:0] low_high;
-  logic signed [1:0][24:0] high_low;
-  logic signed [1:0][23:0] high_high;
-  logic [1:0][46:0]        product;
+  logic [47:0] multiple;
+  logic [47:0] rows [18];
+  logic [47:0] level1 [12];
+  logic [47:0] level2 [8];
+  logic [47:0] level3 [6];
+  logic [47:0] level4 [4];
+  logic [47:0] compressed [4];
 
-  assign operand[0] = operand_dx;
-  assign operand[1] = operand_dy;
-  assign factor[0] = factor_dx;
-  assign factor[1] = factor_dy;
+  function automatic logic [95:0] compress(input logic [47:0] first,
+                                           input logic [47:0] second,
+                                           input logic [47:0] third);
+    return {((first & second) | (first & third) | (second & third)) << 1, first ^ second ^ third};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    subtract[2] <= stage_word[1] == 3'd0;
+  // A negative digit takes the inverted multiple and a one at its lowest
+  // weight, which goes into the negation row of its side.
+  always_comb begin
     for (int side = 0; side < 2; side++) begin
-      low_low[side] <= operand[side][15:0] * factor[side][7:0];
-      low_high[side] <= $signed({1'b0, operand[side][15:0]}) * $signed(factor[side][15:8]);
-      high_low[side] <= $signed(operand[side][31:16]) * $signed({1'b0, factor[side][7:0]});
-      high_high[side] <= $signed(operand[side][31:16]) * $signed(factor[side][15:8]);
+      rows[16+side] = '0;
+      for (int digit = 0; digit < 8; digit++) begin
+        multiple = ({48{digit_one[side][digit]}} & 48'($signed(operand[side])))
+                 | ({48{digit_two[side][digit]}} & (48'($signed(operand[side])) << 1));
+        rows[8*side+digit] = (multiple ^ {48{digit_negative[side][digit]}}) << (2 * digit);
+        rows[16+side][2*digit] = digit_negative[side][digit];
+      end
     end
   end
 
-  // PRODUCTS
+  always_comb begin
+    for (int group = 0; group < 6; group++) begin
+      {level1[2*group+1], level1[2*group]} = compress(rows[3*group], rows[3*group+1], rows[3*group+2]);
+    end
+    for (int group = 0; group < 4; group++) begin
+      {level2[2*group+1], level2[2*group]} = compress(level1[3*group], level1[3*group+1], level1[3*group+2]);
+    end
+    for (int group = 0; group < 2; group++) begin
+      {level3[2*group+1], level3[2*group]} = compress(level2[3*group], level2[3*group+1], level2[3*group+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int group = 0; group < 2; group++) begin
+      {level4[2*group+1], level4[2*group]} = compress(level3[3*group], level3[3*group+1], level3[3*group+2]);
+    end
+  end
+
   always_ff @(posedge clk) begin
-    subtract[3] <= subtract[2];
-    for (int side = 0; side < 2; side++) begin
-      product[side] <= 47'(low_low[side])
-                     + (47'($signed(low_high[side])) << 8)
-                     + (47'($signed(high_low[side])) << 16)
-                     + (47'($signed(high_high[side])) << 24);
+    compressed <= level4;
+  end
+
+  // CHUNK SUMS
+  // The last four rows are reduced to two and added in 6-bit chunks, once
+  // without and once with a carry in, so the next stage only selects.
+  localparam int CHUNK = 6;
+  localparam int CHUNKS = 8;
+
+  logic [47:0]      level5 [3];
+  logic [47:0]      sum_row;
+  logic [47:0]      carry_row;
+  logic [CHUNK:0]   chunk_sum [CHUNKS];
+  logic [CHUNK:0]   chunk_sum_carry [CHUNKS];  // with a carry in
+
+  always_comb begin
+    {level5[1], level5[0]} = compress(compressed[0], compressed[1], compressed[2]);
+    level5[2] = compressed[3];
+    {carry_row, sum_row} = compress(level5[0], level5[1], level5[2]);
+  end
+
+  always_ff @(posedge clk) begin
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      chunk_sum[chunk] <= {1'b0, sum_row[CHUNK*chunk +: CHUNK]} + {1'b0, carry_row[CHUNK*chunk +: CHUNK]};
+      chunk_sum_carry[chunk] <= {1'b0, sum_row[CHUNK*chunk +: CHUNK]} + {1'b0, carry_row[CHUNK*chunk +: CHUNK]} + 1'b1;
     end
   end
 
   // SEED
-  logic [46:0] seed_sum;
+  logic        carry_in [CHUNKS];
+  logic [47:0] seed_sum;
   logic [31:0] seed_word;
 
-  assign seed_sum = subtract[3] ? product[0] - product[1] : product[0] + product[1];
+  always_comb begin
+    carry_in[0] = 1'b0;
+    for (int chunk = 1; chunk < CHUNKS; chunk++) begin
+      carry_in[chunk] = carry_in[chunk-1] ? chunk_sum_carry[chunk-1][CHUNK] : chunk_sum[chunk-1][CHUNK];
+    end
+    for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+      seed_sum[CHUNK*chunk +: CHUNK] = carry_in[chunk] ? chunk_sum_carry[chunk][CHUNK-1:0] : chunk_sum[chunk][CHUNK-1:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     seed_word <= 32'(seed_sum >> 15);
