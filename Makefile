@@ -8,6 +8,7 @@ export TMPDIR := /tmp
 include flow/platform.mk
 include flow/rga_slice.mk
 include flow/rga_top.mk
+include checks/checks.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -24,7 +25,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 4
 
 
-.PHONY: cts-slice grt-slice route-slice final-slice place-top cts-top grt-top route-top final-top
+.PHONY: cts-slice grt-slice route-slice eco-slice eco-top final-slice place-top cts-top grt-top route-top final-top
 .PHONY: bumps-top bumps-check signoff signoff-slice signoff-top targets
 .PHONY: help ci test-model function-slice function-top early-slice early-top synth-slice floorplan-slice gpl-slice place-slice abstract-slice synth-top floorplan-top clean-flow FORCE
 
@@ -126,15 +127,18 @@ gpl-slice: $(SLICE)/3_1_gpl.checked
 place-slice: $(SLICE)/3_1_gpl.checked $(SLICE)/3_4_dpl.legal $(SLICE)/3_4_dpl.targets $(SLICE)/placed.png
 
 # SLICE CLOCK TREE AND ROUTING
+# The stages that repair hold load the fast corner too.
+FAST := FAST_LIB_FILES="$(call corner_libs,FF)"
+
 $(eval $(call stamp,$(SLICE)/cts.sha256,$(SLICE)/3_4_dpl.odb $(SLICE_SDC) $(SCRIPTS)/cts.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
 $(SLICE)/4_cts.odb: $(SLICE)/cts.sha256
-	env CTS_INPUT=3_4_dpl DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) $(rga_slice_cts) \
+	env CTS_INPUT=3_4_dpl DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) \
 	  $(call run_openroad,$(SCRIPTS)/cts.tcl)
 	@grep -E '^(tns|wns|worst slack|CTS)' $@.log | head -20
 
 $(eval $(call stamp,$(SLICE)/grt.sha256,$(SLICE)/4_cts.odb $(SLICE_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts) $(rga_slice_route)))
 $(SLICE)/5_1_grt.odb: $(SLICE)/grt.sha256
-	env ROUTE_STAGE=global DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_route) \
+	env ROUTE_STAGE=global DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
 
@@ -144,11 +148,19 @@ $(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
+# The last setup and hold misses are repaired on the routed database, with
+# both corners loaded and extracted parasitics.
+$(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
+$(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
+	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) \
+	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	@grep -E -A2 '^ECO' $@.log | tail -12
+
 # SLICE VIEWS
 # The abstract and netlists come from the routed database, then one timing
 # view a corner, each in a session of its own and without the SDC's driving
 # cell.
-$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(SLICE)/final.odb: $(SLICE)/finish.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
@@ -171,6 +183,7 @@ $(SLICE)/routed.png: $(SLICE)/final.odb $(SCRIPTS)/image.py
 cts-slice: $(SLICE)/4_cts.odb
 grt-slice: $(SLICE)/5_1_grt.odb
 route-slice: $(SLICE)/5_2_route.odb
+eco-slice: $(SLICE)/5_3_eco.odb
 final-slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/routed.png
 abstract-slice: $(SLICE_VIEWS)
 
@@ -200,6 +213,7 @@ $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	@grep '^FLOORPLAN' $@.log
 
 TOP_BLOCKS := BLOCK_LEFS=$(SLICE)/rga_slice.lef BLOCK_LIBS=$(SLICE)/rga_slice_SS.lib
+TOP_FAST := FAST_BLOCK_LIBS=$(SLICE)/rga_slice_FF.lib
 
 $(eval $(call stamp,$(TOP)/gpl.sha256,$(TOP)/2_floorplan.odb $(SLICE)/rga_slice_SS.lib $(TOP_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_top_place)))
 $(TOP)/3_1_gpl.odb: $(TOP)/gpl.sha256
@@ -226,7 +240,7 @@ $(TOP)/3_4_dpl.odb: $(TOP)/dpl.sha256
 
 $(eval $(call stamp,$(TOP)/cts.sha256,$(TOP)/3_4_dpl.odb $(TOP_SDC) $(SCRIPTS)/cts.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
 $(TOP)/4_cts.odb: $(TOP)/cts.sha256
-	env CTS_INPUT=3_4_dpl DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) \
+	env CTS_INPUT=3_4_dpl DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) \
 	  $(call run_openroad,$(SCRIPTS)/cts.tcl)
 	@grep -E '^(tns|wns|worst slack|CTS)' $@.log | head -20
 
@@ -237,7 +251,7 @@ $(TOP)/4_1_trunk.odb: $(TOP)/trunk.sha256
 
 $(eval $(call stamp,$(TOP)/grt.sha256,$(TOP)/4_1_trunk.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_route)))
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
-	env ROUTE_STAGE=global ROUTE_INPUT=4_1_trunk DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
+	env ROUTE_STAGE=global ROUTE_INPUT=4_1_trunk DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
 
@@ -247,7 +261,13 @@ $(TOP)/5_2_route.odb: $(TOP)/drt.sha256
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
-$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
+$(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
+	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) \
+	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	@grep -E -A2 '^ECO' $@.log | tail -12
+
+$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
@@ -283,6 +303,7 @@ place-top: $(TOP)/3_4_dpl.odb
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
+eco-top: $(TOP)/5_3_eco.odb
 final-top: $(TOP)/final.gds $(TOP)/routed.png
 
 # CONTINUOUS INTEGRATION
@@ -322,5 +343,7 @@ targets: $(SLICE)/final.odb $(TOP)/final.odb checks/targets.tcl
 	env SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb UTILIZATION=54 UTILIZATION_TOLERANCE=8 \
 	  SLVT_MAX=32 CHANNEL_MAX=12 $(OPENROAD) checks/targets.tcl
 
+OWN_CHECKS := targets scan-flush-slice scan-flush-top reset-x
+
 signoff:
-	$(MAKE) -k --no-print-directory signoff-slice signoff-top targets $(OWN_CHECKS)
+	$(MAKE) -k --no-print-directory signoff-slice signoff-top $(OWN_CHECKS)

@@ -25,8 +25,8 @@ set_timing_derate -early 0.90 -cell_delay $typical_only
 set_timing_derate -late 1.10 -cell_delay $typical_only
 
 # MODES
-# Function mode holds scan and test mode off, shift mode holds both on.
 if {$mode ne "flow"} {
+  # Function mode holds scan and test mode off, shift mode holds both on.
   set test_value [dict get {func 0 shift 1} $mode]
   set_case_analysis $test_value [get_ports scan_en]
   set_case_analysis $test_value [get_ports test_mode]
@@ -60,3 +60,11 @@ set_input_delay {*}$clk_edge -max $outside $scan_inputs
 set_input_delay {*}$clk_edge -min 0 $scan_inputs
 set_output_delay {*}$clk_edge -max $outside [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
+
+# The flow times both modes in one, where scan_en and test_mode are free.
+# Both are held static in function mode and change only between shift and
+# capture at the shift clock, so the flow drops their setup at the function
+# clock and keeps their hold.
+if {$mode eq "flow"} {
+  set_false_path -setup -from [get_ports {scan_en test_mode}]
+}
