@@ -9,6 +9,7 @@ include flow/platform.mk
 include flow/rga_slice.mk
 include flow/rga_top.mk
 include checks/checks.mk
+include checks/checks_c.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
@@ -343,7 +344,7 @@ targets: $(SLICE)/final.odb $(TOP)/final.odb checks/targets.tcl
 	env SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb UTILIZATION=54 UTILIZATION_TOLERANCE=8 \
 	  SLVT_MAX=32 CHANNEL_MAX=12 $(OPENROAD) checks/targets.tcl
 
-OWN_CHECKS := targets scan-flush-slice scan-flush-top reset-x
+OWN_CHECKS := targets scan-flush-slice scan-flush-top reset-x flat-timing clock-ir
 
 signoff:
 	$(MAKE) -k --no-print-directory signoff-slice signoff-top $(OWN_CHECKS)
