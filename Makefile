@@ -27,7 +27,7 @@ SIGNOFF_JOBS ?= 4
 
 
 .PHONY: cts-slice grt-slice route-slice eco-slice eco-top final-slice place-top cts-top grt-top route-top final-top
-.PHONY: bumps-top bumps-check signoff signoff-slice signoff-top targets
+.PHONY: handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
 .PHONY: help ci test-model function-slice function-top early-slice early-top synth-slice floorplan-slice gpl-slice place-slice abstract-slice synth-top floorplan-top clean-flow FORCE
 
 help:
@@ -297,6 +297,24 @@ bumps-top: $(TOP)/bumps.toml
 
 bumps-check: $(TOP)/bumps.toml
 	cmp $< signoff/rga_top_bumps.toml
+
+$(TOP)/rga_top_%.lib: $(TOP)/final.odb $(TOP_SDC) $(SCRIPTS)/views.tcl
+	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TIMING_VIEW=1 CORNER=$* BLOCK_LEFS=$(SLICE)/rga_slice.lef \
+	  BLOCK_LIBS=$(SLICE)/rga_slice_$*.lib LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
+
+# HAND-OFF
+# GDS, abstracts, timing views, netlists, parasitics and constraints of both
+# levels, gathered for chip integration.
+HANDOFF := build/handoff
+handoff: $(TOP)/final.gds $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/rga_top_SS.lib $(TOP)/rga_top_TT.lib $(TOP)/rga_top_FF.lib
+	mkdir -p $(HANDOFF)
+	cp $(TOP)/final.gds $(HANDOFF)/rga_top.gds
+	cp $(TOP)/final.v $(HANDOFF)/rga_top.v
+	cp $(TOP)/rga_top.lef $(TOP)/rga_top_*.lib $(TOP)/rga_top_SS.spef $(HANDOFF)
+	cp $(SLICE)/final.gds $(HANDOFF)/rga_slice.gds
+	cp $(SLICE)/final.v $(HANDOFF)/rga_slice.v
+	cp $(SLICE)/rga_slice.lef $(SLICE)/rga_slice_*.lib $(SLICE)/rga_slice_SS.spef $(HANDOFF)
+	cp constraints/rga_top.sdc constraints/rga_slice.sdc $(HANDOFF)
 
 synth-top: $(TOP)/1_synth.v
 floorplan-top: $(TOP)/2_floorplan.odb

@@ -53,7 +53,14 @@ Power
 -----
 
 - The block takes power from bumps at a 50 um pitch on M8 and M9, VDD and VSS on
-  alternate sites of one lattice.
+  alternate sites of one lattice. The lattice has 12 x 7 sites centred on the die,
+  the first at (19.84, 23.34) um and VDD where the column and row indices add up to
+  an even number, 42 bumps a rail. Each pad is taken as 20 um square.
+  ``signoff/rga_top_bumps.toml`` lists the feed points that IR analysis uses, and
+  ``make bumps-top`` writes it again from the floorplan.
+- The M9 straps are the block's power pins: 1.6 um wide, VDD and VSS alternating
+  every 2.5 um, so that every bump site lands on straps of both rails and connects
+  to its own.
 - The static IR budget inside the block is 1.3% at the top level and 0.3% inside
   each slice, of 0.7 V at virus power.
 

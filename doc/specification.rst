@@ -382,6 +382,11 @@ therefore has a bump every 70.7 um on the diagonal, and the M8 and M9 straps are
 sized for that spacing. Static IR analysis feeds each rail at its own bumps,
 modelled over each bump's width.
 
+M8 and M9 are a dense mesh of 1.6 um straps, VDD and VSS alternating at a 2.5 um
+spacing of centres, over M7 straps of 0.544 um at a 10.8 um pitch that join the
+slices' M6 power pins. A bump pad is 20 um square, so it covers four straps of its
+own rail on M9, and IR analysis feeds the rail at three points along each of them.
+
 A slice is near-square, about 140 um at 54% utilization, with its data ports on
 the spine-facing edge and its scan ports on the side edges. The four grid banks
 (84 um tall) stand against the far edge as two facing pairs, whose pin edges open

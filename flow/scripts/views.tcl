@@ -13,3 +13,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 report_clock_skew
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
   $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).lib
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner's SPEF is the same.
+write_spef $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).spef
