@@ -149,8 +149,10 @@ $(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
-# The last setup and hold misses are repaired on the routed database, with
-# both corners loaded and extracted parasitics.
+# The last setup and hold misses are to be repaired on the routed database,
+# with both corners loaded and extracted parasitics. The stage is not in the
+# main path yet: its detailed route leaves broken nets (see the run record
+# slice-route-2).
 $(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
 $(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) \
@@ -161,7 +163,7 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
 # The abstract and netlists come from the routed database, then one timing
 # view a corner, each in a session of its own and without the SDC's driving
 # cell.
-$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(SLICE)/final.odb: $(SLICE)/finish.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
@@ -268,7 +270,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
 	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^ECO' $@.log | tail -12
 
-$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log

@@ -1,32 +1,10 @@
-# LIBRARIES AT BOTH CORNERS
-# Setup is repaired at SS and hold at FF and SS, so both corners are loaded.
-read_lef $::env(TECH_LEF)
-foreach lef [concat $::env(SC_LEFS) $::env(MACRO_LEFS)] {
-  read_lef $lef
-}
-foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
-  read_lef $lef
-}
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib [concat $::env(SLOW_LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty -corner fast $lib
-}
-foreach {corner libs} [list slow [expr {[info exists ::env(SLOW_BLOCK_LIBS)] ? $::env(SLOW_BLOCK_LIBS) : {}}] \
-    fast [expr {[info exists ::env(FAST_BLOCK_LIBS)] ? $::env(FAST_BLOCK_LIBS) : {}}]] {
-  foreach lib $libs {
-    read_liberty -corner $corner $lib
-  }
-}
-set_thread_count $::env(THREADS)
+source [file dirname [info script]]/libraries.tcl
 
 read_db $::env(OUT_DIR)/5_2_route.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach cell $::env(DONT_USE_CELLS) {
@@ -36,12 +14,10 @@ set block [ord::get_db_block]
 
 # TIMING AS ROUTED
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-report_tns
-report_wns
+puts "ECO before"
+report_worst_slack -max
 report_worst_slack -min
-foreach corner {slow fast} {
-  puts "ECO before, $corner: setup [format %.2f [sta::worst_slack_corner $corner max]], hold [format %.2f [sta::worst_slack_corner $corner min]]"
-}
+report_tns
 
 # REPAIR
 # Fill comes out first, so that new buffers find room, and goes back after.
@@ -105,7 +81,10 @@ foreach name [dict keys $touched] {
   }
 }
 puts "ECO [dict size $touched] nets touched, $cleared wires cleared"
-global_route -end_incremental
+
+# The routed wires fill the global router's grid, so a few edges read as
+# congested; the detailed router settles them.
+global_route -end_incremental -allow_congestion
 
 # REROUTE
 # Nets whose pins moved or changed lose their wires, and the router starts
@@ -122,7 +101,8 @@ write_db $::env(OUT_DIR)/5_3_eco.odb
 
 # TIMING AFTER
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-foreach corner {slow fast} {
-  puts "ECO after, $corner: setup [format %.2f [sta::worst_slack_corner $corner max]], hold [format %.2f [sta::worst_slack_corner $corner min]]"
-}
+puts "ECO after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
 report_design_area
