@@ -64,3 +64,49 @@ A reset (0x04) or BIST (0x06) cuts a readout that has not been waited for by 0x0
 The model leaves such a readout out of the expected file, and the testbench drops the
 beats that it had received of it and checks that none carried ``m_axis_tlast``. In
 the model, BIST has the effect of ``rst_n`` on the ``clk`` domain.
+
+Checks beside signoff
+---------------------
+
+``signoff`` judges the benches, netlists and layouts of each level. These checks
+of our own cover what it does not, and ``make signoff`` runs them after it. Each
+exits non-zero on a failure, on a missing file and on an input it cannot read.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - what it checks
+     - seen to fail on
+   * - ``scan-flush-slice``, ``scan-flush-top``
+     - traces every chain from ``scan_in`` to ``scan_out`` through the final netlists
+       (buffers, inverters and scan flops only), then shifts a pattern through all
+       chains at once with ``scan_en`` and ``test_mode`` high and compares each output
+       with the delayed input, corrected for the inverting links; every scan flop
+       must lie on a chain
+     - a cut link, two swapped links, one flop's ``scan_en`` tied low, an unstitched
+       netlist, a missing netlist
+   * - ``reset-x``
+     - four-state Icarus run of the synthesized netlists (Icarus does not elaborate
+       the RTL): ``rst_n`` low for 3 ``clk`` edges and ``trst_n`` for 20 ns with idle
+       inputs, then 2,000 cycles in which ``s_axis_tready``, ``m_axis_tvalid``,
+       ``m_axis_tlast`` and ``tdo`` must never be unknown, and ``m_axis_tdata`` only
+       while ``m_axis_tvalid`` is low
+     - a run without reset, a netlist with the ``tdo`` register's reset removed
+   * - ``flat-timing``
+     - links both levels' final netlists with each copy's SPEF in one session a
+       corner (SS, FF); setup and hold across the hierarchy, clock insertion delay at
+       every register (600 ps) and skew (100 ps)
+     - a missing SPEF, a SPEF with nets left out, a broken link, lowered limits
+   * - ``clock-ir``
+     - static drop at every clock buffer and clock gate, the slice's own drop plus the
+       top's drop at that copy's supply pins, against 1.6% (11.2 mV)
+     - a changed CSV header, a missing voltage file, a lowered limit
+   * - ``targets``
+     - SLVT share of each level and of the whole (32%), slice utilization (54%
+       within 8 points), widest top channel (12 um)
+     - lowered limits
+
+The scan and reset runs are zero-delay, so they find no hold or race fault. The
+reset run covers one reset length with both resets together and idle inputs; the
+reset cases of the testbench cover each reset alone and in mid-traffic.
