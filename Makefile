@@ -27,7 +27,7 @@ SIGNOFF_JOBS ?= 4
 
 
 .PHONY: cts-slice grt-slice route-slice eco-slice eco-top final-slice place-top cts-top grt-top route-top final-top
-.PHONY: handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
+.PHONY: maps handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
 .PHONY: help ci test-model function-slice function-top early-slice early-top synth-slice floorplan-slice gpl-slice place-slice abstract-slice synth-top floorplan-top clean-flow FORCE
 
 help:
@@ -368,3 +368,10 @@ OWN_CHECKS := targets scan-flush-slice scan-flush-top reset-x flat-timing clock-
 
 signoff:
 	$(MAKE) -k --no-print-directory signoff-slice signoff-top $(OWN_CHECKS)
+
+# POWER AND IR MAPS
+# Pictures of the virus power density and the static drop from each level's
+# signoff run, kept with the run records.
+maps:
+	$(PYTHON) flow/scripts/maps.py build/signoff/rga_slice --power-map runs/slice_power.png --ir-map runs/slice_ir.png
+	$(PYTHON) flow/scripts/maps.py build/signoff/rga_top --bin 4 --scale 2 --power-map runs/top_power.png --ir-map runs/top_ir.png

@@ -103,10 +103,11 @@ if {$mode eq "flow"} {
 # two-flop reset synchronizer and in test mode straight to the reset logic;
 # trst_n clears the TAP. Each is bounded by one core clock period from the pin,
 # and has no hold check, because no clock edge relates it to the registers.
-# The zero input delays only start the bounded paths.
+# The zero input delays only start the bounded paths, at the clock's source
+# and not at its mean arrival, which would count the tree into the bound.
 set resets [get_ports {rst_n trst_n}]
-set_input_delay {*}$clk_edge 0 [get_ports rst_n]
-set_input_delay {*}$tck_edge 0 [get_ports trst_n]
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay 1000 -ignore_clock_latency -from $resets
 set_false_path -hold -from $resets
 
