@@ -1,3 +1,5 @@
+PYTHON ?= /usr/bin/python3
+
 # NETLISTS
 SLICE_NETLIST ?= build/flow/rga_slice/final.v
 TOP_NETLIST ?= build/flow/rga_top/final.v

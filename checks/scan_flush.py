@@ -303,7 +303,7 @@ def broken_copy(kind, design, chains, texts, out_dir):
         replacements = [text[spans[1][0]:spans[1][1]], text[spans[0][0]:spans[0][1]]]
     for (start, end), replacement in sorted(zip(spans, replacements), reverse=True):
         text = text[:start] + replacement + text[end:]
-    broken = out_dir / f"broken_{kind}_{Path(path).name}"
+    broken = out_dir / f"broken_{kind}_{Path(path).parent.name}_{Path(path).name}"
     broken.write_text(text)
     names = " and ".join(f"{name} pin {pin}" for _path, _start, _end, name, pin in edits)
     print(f"SCAN broken copy {broken}: {kind} at {names}")
@@ -315,7 +315,7 @@ def write_cone(design, texts, out_dir):
     kept_leaves = sum(1 for module, name, _cell, _pins in design.leaves if (module, name) in kept)
     copies = []
     removed = 0
-    for path, text in texts.items():
+    for number, (path, text) in enumerate(texts.items()):
         removals = []
         for module in design.modules.values():
             if module.path != path:
@@ -329,7 +329,7 @@ def write_cone(design, texts, out_dir):
             pieces.append(text[last:start])
             last = end
         pieces.append(text[last:])
-        copy = out_dir / f"shift_cone_{Path(path).name}"
+        copy = out_dir / f"shift_cone_{number}_{Path(path).name}"
         copy.write_text("".join(pieces))
         copies.append(copy)
         removed += len(removals)

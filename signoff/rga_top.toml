@@ -42,4 +42,34 @@ reason = "scan chains are stitched after synthesis"
 workload = "test=workload"
 from_ns = "virus_start_ns"
 to_ns = "virus_end_ns"
-macro_mw = { fakeram_256x128 = 3.0, fakeregfile_128x64 = 1.8 }
+# The SRAMs sit inside the slices, whose power comes from the slice's own run.
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_done_level_reg", "mbist_run_level_reg", "status_ready_reg", "status_request_reg"]
+reason = "BIST and STATUS handshake levels, each into a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.metastable_reg"]
+reason = "rst_n enters through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "static"
+from = ["mbist_fail_bits[*]_reg", "status_counters[*]_reg"]
+to = ["u_tap.data_shift[*]_reg"]
+reason = "fail bits and the counter snapshot are static while the synchronized done or ready level that the TAP waits for is high"
+
+[[crossing]]
+scheme = "other"
+from = ["trst_n"]
+to = ["mbist_run_level_reg", "status_request_reg", "tdo_reg", "u_tap.instruction[*]_reg", "u_tap.state[*]_reg"]
+reason = "the TAP's asynchronous reset, released while tck is stopped or tms is high as the TAP standard allows"
+
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+to = ["g_slice[*].u_slice.scan_in"]
+reason = "scan data, which shift mode times at the shift clock and function mode holds off with scan_en"
