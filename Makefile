@@ -372,6 +372,8 @@ signoff:
 # POWER AND IR MAPS
 # Pictures of the virus power density and the static drop from each level's
 # signoff run, kept with the run records.
+TOP_IR_RUN ?= build/signoff/rga_top
+
 maps:
 	$(PYTHON) flow/scripts/maps.py build/signoff/rga_slice --power-map runs/slice_power.png --ir-map runs/slice_ir.png
-	$(PYTHON) flow/scripts/maps.py build/signoff/rga_top --bin 4 --scale 2 --power-map runs/top_power.png --ir-map runs/top_ir.png
+	$(PYTHON) flow/scripts/maps.py $(TOP_IR_RUN) --bin 4 --scale 2 --power-map runs/top_power.png --ir-map runs/top_ir.png

@@ -103,12 +103,15 @@ gives what the named run showed at the commit recorded in the run table.
      - Trunk on M6 and M7 with a double-width, double-spacing rule and SLVT buffers;
        300 ps top, 260 ps slice, 40 ps margin. At six slices the trunk enters west
        of the middle column and its longest route is about 0.7 mm.
-     - flat insertion and skew script after clock tree synthesis (not run yet)
+     - ``make flat-timing`` (top-route-1: insertion 751.0 ps and skew 233.1 ps at SS,
+       failing; the trunk does not yet bring the six slice pins together)
    * - R14
      - The top took the whole clock-cell IR allowance, leaving none to the slices.
      - serious
      - 1.3% top and 0.3% slice; a script sums both levels at every clock cell.
-     - ``ir`` at both levels and the clock-cell script (not run yet)
+     - ``ir`` at both levels and ``make clock-ir`` (slice 0.578%, top 2.95% on VDD and
+       11.75% on VSS, worst clock cell 50.67 mV; all failing, in slice-route-2 and
+       top-route-1)
    * - R15
      - Alternating VDD and VSS on one 50 um grid roughly doubles the top's drop.
      - serious
@@ -142,7 +145,8 @@ gives what the named run showed at the commit recorded in the run table.
      - serious
      - One 50 um lattice with VDD and VSS on alternate sites; the M8 and M9 straps
        are sized for that spacing and the 1.3% and 0.3% split is rechecked.
-     - ``ir`` at the top with those bump sources (power grid not built yet)
+     - ``ir`` at the top with those bump sources, ``signoff/rga_top_bumps.toml`` (top-route-1:
+       VDD 2.95%, VSS 11.75% along one spine row; failing)
    * - R20
      - A seed frame whose group is cut short leaves power-up contents in that tile,
        and later frames only average them away slowly.

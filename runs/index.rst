@@ -2,7 +2,8 @@ Runs
 ====
 
 One row for each run that decided something. Timing is at the SS corner (0.63 V,
-100 C) with placement parasitics and ideal clocks unless the row says otherwise.
+100 C) with placement parasitics and ideal clocks unless the row says otherwise;
+routed rows give the flow's own extraction, and signoff's figure where it ran.
 Macros have only a typical Liberty view, so every timing figure here is an
 estimate.
 
@@ -79,6 +80,36 @@ estimate.
      - not routed
      - not routed
      - die 747.36 x 346.68 um
+   * - `slice-route-1 <slice_route_1.rst>`_
+     - e54b3eb
+     - rga_slice
+     - detailed route, GDS
+     - -1.8
+     - -1.8
+     - -9.5
+     - 0
+     - 0
+     - 40,024 cells
+   * - `slice-route-2 <slice_route_2.rst>`_
+     - 8a426cd
+     - rga_slice
+     - detailed route, GDS, full signoff (OPEN)
+     - -8.0 (signoff -23.2)
+     - -13.8
+     - +17.5 (signoff -3.4 at FF)
+     - 0
+     - 0
+     - 42,360 cells, 57.9%
+   * - `top-route-1 <top_route_1.rst>`_
+     - 41e6a2b
+     - rga_top
+     - detailed route, GDS, full signoff
+     - -242 (reset bound; signoff -17.1)
+     - -9,215
+     - +26.2
+     - 0
+     - 0
+     - 29,446 cells, 67% with the slices
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.
