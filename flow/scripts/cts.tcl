@@ -33,6 +33,8 @@ foreach inst [$block getInsts] {
 puts "CTS [llength $macro_clocks] macro clock pins held off the tree"
 
 # CLOCK TREE
+# Clock pins may see at most 60 ps of slew at TT, which is about 75 ps at SS.
+set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
@@ -105,6 +107,7 @@ foreach macro_clock $macro_clocks {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
@@ -130,6 +133,7 @@ report_tns
 report_wns
 report_worst_slack -min
 report_clock_skew
+report_check_types -max_slew -violators
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
   > $::env(OUT_DIR)/4_cts.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/4_cts.hold.rpt

@@ -11,12 +11,24 @@ foreach lef [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) : {}}] {
 }
 
 # TIMING VIEWS
+# Stages that repair hold load the fast corner beside the slow one. The
+# memories have one typical view, which serves both.
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
-  read_liberty $lib
+proc block_libs {name} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : {}}]
 }
-foreach lib [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : {}}] {
-  read_liberty $lib
+if {[info exists ::env(FAST_LIB_FILES)]} {
+  define_corners slow fast
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS) [block_libs BLOCK_LIBS]] {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIBS) [block_libs FAST_BLOCK_LIBS]] {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS) [block_libs BLOCK_LIBS]] {
+    read_liberty $lib
+  }
 }
 
 set_thread_count $::env(THREADS)

@@ -11,6 +11,7 @@ read_db $::env(OUT_DIR)/$input.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
 source $::env(SET_RC_TCL)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach cell $::env(DONT_USE_CELLS) {
@@ -69,6 +70,7 @@ if {$stage eq "detail"} {
 report_tns
 report_wns
 report_worst_slack -min
+report_check_types -max_slew -violators
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
   > $::env(OUT_DIR)/$output.setup.rpt
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/$output.hold.rpt
