@@ -91,7 +91,7 @@ estimate.
      - 0
      - 40,024 cells
    * - `slice-route-2 <slice_route_2.rst>`_
-     - 8a426cd
+     - 4687b90
      - rga_slice
      - detailed route, GDS, full signoff (OPEN)
      - -8.0 (signoff -23.2)

@@ -5,7 +5,7 @@ Second pass of the slice to GDS, with the fixes that slice-route-1 called for:
 SRAM clock pins on a leaf of their own clock, the SDC read with scan and test
 mode free in the flow, the fast corner loaded for hold repair at the clock tree
 and global route, and clock clusters of at most 12 sinks within 25 um. Flow at
-commit 8a426cd, slice RTL unchanged since 8b31ea2.
+commit 4687b90, slice RTL unchanged since 8b31ea2.
 
 .. list-table::
    :header-rows: 1

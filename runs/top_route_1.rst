@@ -3,7 +3,7 @@ top-route-1
 
 First pass of the top to GDS with six copies of the routed slice of
 slice-route-2, read as its abstract and its SS, TT and FF timing views. Flow at
-commit 8a426cd with the tile-seed pipeline of 537a4f4; the sign-off run read the
+commit 4687b90 with the tile-seed pipeline of 537a4f4; the sign-off run read the
 SDC of 41e6a2b, whose reset inputs start at the clock source.
 
 .. list-table::
