@@ -149,10 +149,10 @@ $(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
-# The last setup and hold misses are to be repaired on the routed database,
-# with both corners loaded and extracted parasitics. The stage is not in the
-# main path yet: its detailed route leaves broken nets (see the run record
-# slice-route-2).
+# ECO
+# The last setup, hold and slew misses are repaired on the routed database,
+# with both corners loaded and the route stage's extracted parasitics, and
+# the whole design is routed again from the updated guides.
 $(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
 $(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) \
@@ -163,7 +163,7 @@ $(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
 # The abstract and netlists come from the routed database, then one timing
 # view a corner, each in a session of its own and without the SDC's driving
 # cell.
-$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(SLICE)/final.odb: $(SLICE)/finish.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
@@ -176,6 +176,9 @@ $(SLICE)/rga_slice.lef: $(SLICE)/final.odb
 $(SLICE)/rga_slice_%.lib: $(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* \
 	  LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
+
+# The SS view's session also writes the slice's mean clock latency.
+$(SLICE)/rga_slice_SS.latency: $(SLICE)/rga_slice_SS.lib
 
 SLICE_VIEWS := $(SLICE)/rga_slice.lef $(SLICE)/rga_slice_SS.lib $(SLICE)/rga_slice_TT.lib $(SLICE)/rga_slice_FF.lib
 
@@ -208,7 +211,7 @@ $(TOP)/1_synth.v: $(TOP)/synth.sha256
 	  /usr/bin/time -f "synth %e s" yosys -q -l $(TOP)/synth.log -c $(SCRIPTS)/synth.tcl
 	@cat $(TOP)/synth_cells.txt
 
-$(eval $(call stamp,$(TOP)/floorplan.sha256,$(TOP)/1_synth.v $(SLICE)/rga_slice.lef $(TOP_SDC) $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS) flow/rga_top.mk,$(rga_top_floorplan)))
+$(eval $(call stamp,$(TOP)/floorplan.sha256,$(TOP)/1_synth.v $(SLICE)/rga_slice.lef $(TOP_SDC) $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/clock_trunk.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS) flow/rga_top.mk,$(rga_top_floorplan)))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_LEFS=$(SLICE)/rga_slice.lef \
 	  BLOCK_LIBS=$(SLICE)/rga_slice_SS.lib $(rga_top_floorplan) \
@@ -241,9 +244,10 @@ $(TOP)/3_4_dpl.odb: $(TOP)/dpl.sha256
 	  $(call run_openroad,$(SCRIPTS)/place.tcl)
 	@grep -E '^(tns|wns|cells|Design area)' $@.log
 
-$(eval $(call stamp,$(TOP)/cts.sha256,$(TOP)/3_4_dpl.odb $(TOP_SDC) $(SCRIPTS)/cts.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
+$(eval $(call stamp,$(TOP)/cts.sha256,$(TOP)/3_4_dpl.odb $(TOP_SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk_balance.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
 $(TOP)/4_cts.odb: $(TOP)/cts.sha256
-	env CTS_INPUT=3_4_dpl DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) \
+	env CTS_INPUT=3_4_dpl DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) \
+	  SLICE_LATENCY_FILE=$(SLICE)/rga_slice_SS.latency $(rga_top_place) $(rga_top_cts) \
 	  $(call run_openroad,$(SCRIPTS)/cts.tcl)
 	@grep -E '^(tns|wns|worst slack|CTS)' $@.log | head -20
 
@@ -270,7 +274,7 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
 	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^ECO' $@.log | tail -12
 
-$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_2_route.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log

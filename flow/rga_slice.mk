@@ -9,6 +9,9 @@ rga_slice_synth := \
 
 # FLOORPLAN
 # The grid channels come out at about 34 um inside the halos at a 146 um core.
+# M5 straps stand 2.7 um apart: at 5.4 um the slice's own drop was 0.578%
+# against the specification's 0.3%, at the window banks' M4 rails and along
+# the followpins between straps (run record slice-route-2).
 rga_slice_floorplan := \
   CORE_UTILIZATION=54 \
   CORE_MARGIN=1.08 \
@@ -22,7 +25,7 @@ rga_slice_floorplan := \
   PIN_CORNER_KEEP=3 \
   PIN_MIN_DISTANCE=0.096 \
   TAP_DISTANCE=25 \
-  PDN_M5_PITCH=5.4 \
+  PDN_M5_PITCH=2.7 \
   PDN_M6_PITCH=5.4
 
 # PLACEMENT
@@ -54,7 +57,10 @@ rga_slice_targets := \
 
 # CLOCK TREE
 # LVT buffers on M4 to M6, timed with M5's resistance. The slice's share of the
-# flat budget is 260 ps of insertion and 40 ps of skew.
+# flat budget is 260 ps of insertion and 40 ps of skew. With a 70 ps bound at
+# SS, sign-off read up to 79.5 ps at TT on routed leaves against the
+# specification's 60 ps (run record slice-route-2), so the tree is built to
+# 50 ps.
 rga_slice_cts := \
   CLOCK_RC_LAYER=M5 \
   CTS_HELD_MACROS=fake* \
@@ -62,7 +68,7 @@ rga_slice_cts := \
   CTS_BUFFERS="BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L" \
   CTS_CLUSTER_SIZE=12 \
   CTS_CLUSTER_DIAMETER=25 \
-  CLOCK_SLEW=70 \
+  CLOCK_SLEW=50 \
   SETUP_MARGIN=10 \
   HOLD_MARGIN=10
 

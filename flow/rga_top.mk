@@ -8,6 +8,12 @@ rga_top_synth := \
   BLACK_BOXES=rga_slice
 
 # FLOORPLAN
+# M7 straps stand 5.4 um apart over the slices: at 10.8 um the slices drew
+# 2.95% of drop on VDD through the M6 to M7 vias (run record top-route-1),
+# and M7 carried 0.15% of the signal routing.
+# The clock trunk is built here with fixed SLVT buffers about every 90 um
+# (clock_trunk.tcl), in a band of 2.2 um along the spine's centre line and
+# 1 um keep-outs elsewhere.
 # Two rows of three slices either side of the spine. The spine strip is 40 um
 # wide for about 700 east-west nets on M4 and M6, and channels stay within the
 # specification's 12 um.
@@ -18,13 +24,18 @@ rga_top_floorplan := \
   EDGE_CHANNEL=5 \
   CORE_MARGIN=1.08 \
   SLICE_HALO=2 \
+  PDN_SLICE_HALO=1 \
   CLOCK_PIN_OFFSET=4 \
   TAP_DISTANCE=25 \
-  PDN_M7_PITCH=10.8 \
+  PDN_M7_PITCH=5.4 \
   M6_M7_CUT_PITCH="0.078 0.078" \
   BUMP_STRAP_WIDTH=1.6 \
   BUMP_STRAP_PITCH=5.0 \
-  M8_M9_CUT_PITCH="0.114 0.114"
+  M8_M9_CUT_PITCH="0.114 0.114" \
+  TRUNK_BUFFER=BUFx12f_ASAP7_75t_SL \
+  TRUNK_STEP=90 \
+  TRUNK_BAND=2.2 \
+  TRUNK_KEEPOUT=1
 
 # PLACEMENT
 rga_top_place := \
@@ -47,18 +58,30 @@ rga_top_scan := \
   SCAN_CHAIN_MAX=1300
 
 # CLOCK TREE
-# SLVT buffers from the southwest corner to the slices' clk pins. The slices'
-# timing views carry their insertion delay, which the tree builder balances
-# the top's own flops against.
+# The trunk from the floorplan feeds the slices' clk pins; the tree builder
+# gets only clk_top (the top's registers) and tck. The trunk's branches are
+# balanced with its own wire (M6 at double width), the early ones giving up
+# drive along the ladder (without BUFx6f and BUFx4f: a step from BUFx8 to
+# BUFx6f widened the spread in a trial), and the top's registers are delayed
+# by buffers like the tap to the slices' pins plus the slice's mean latency (trunk_balance.tcl).
+# Leaf buffers more than 10 um from their sinks' centre move onto it.
+# The clock slew bound is 50 ps at SS, as in the slice, where 70 ps gave up
+# to 79.5 ps at TT in sign-off.
 rga_top_cts := \
   CLOCK_RC_LAYER=M5 \
   CTS_HELD_MACROS=fake* \
+  CTS_CLOCK_NETS="clk_top tck" \
+  LEAF_MOVE=10 \
   TRUNK_NDR="M6:0.064 M7:0.064" \
+  TRUNK_WIRE_RES=5.93E-03 \
+  TRUNK_WIRE_CAP=1.76E-01 \
+  TRUNK_LADDER="BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL" \
+  TRUNK_DELAY_BUFFER=BUFx12f_ASAP7_75t_SL \
   CTS_ROOT_BUF=BUFx12f_ASAP7_75t_SL \
   CTS_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
   CTS_CLUSTER_SIZE=12 \
   CTS_CLUSTER_DIAMETER=25 \
-  CLOCK_SLEW=70 \
+  CLOCK_SLEW=50 \
   SETUP_MARGIN=10 \
   HOLD_MARGIN=10
 

@@ -35,15 +35,23 @@ puts "CTS [llength $macro_clocks] macro clock pins held off the tree"
 # CLOCK TREE
 # Clock pins may see at most 60 ps of slew at TT, which is about 75 ps at SS.
 set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
+# Where the floorplan built a trunk of its own, the tree builder gets only
+# the nets below it, or it would buffer the trunk again.
+set clock_nets {}
+if {[info exists ::env(CTS_CLOCK_NETS)]} {
+  set clock_nets [list -clk_nets $::env(CTS_CLOCK_NETS)]
+}
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUFFERS) \
   -sink_clustering_enable -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -repair_clock_nets
+  -repair_clock_nets {*}$clock_nets
 
-# LEAF NETS FOR THE MACROS
-# Each macro clock pin joins the nearest leaf net of the tree that its own
-# clock net grew into, so that it sees about the flops' latency behind the
-# same clock gate.
+# LEAF BUFFERS FOR THE MACROS
+# Each macro gets a buffer of its own beside its clock pins, a twin of the
+# nearest leaf buffer of the tree that its own clock net grew into and fed
+# from the same net, so that the macro sees about the flops' latency behind
+# the same clock gate. Hung straight on a leaf net, a macro's clock pin
+# loaded that leaf past the clock slew limit (run record slice-route-2).
 proc tree_root {net} {
   while 1 {
     set driver ""
@@ -76,30 +84,45 @@ foreach net [$block getNets] {
     }
   }
   if {$driver ne "" && $flops > 0 && [string match *BUF* [[$driver getMaster] getName]]} {
-    lappend leaves [list $net {*}[$driver getLocation] [tree_root $net]]
+    lappend leaves [list $driver {*}[$driver getLocation] [tree_root $net]]
   }
 }
+set macro_buffers {}
 foreach macro_clock $macro_clocks {
   lassign $macro_clock iterm old_net
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y root
-    if {$root ne $old_net} continue
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+  set inst [$iterm getInst]
+  set key [list [$inst getName] $old_net]
+  if {![dict exists $macro_buffers $key]} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    foreach leaf $leaves {
+      lassign $leaf driver leaf_x leaf_y root
+      if {$root ne $old_net} continue
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $driver
+        set best_distance $distance
+      }
     }
+    if {$best eq ""} {
+      error "no leaf of $old_net for [$inst getName]"
+    }
+    set index [dict size $macro_buffers]
+    set buffer [odb::dbInst_create $block [$best getMaster] clkbuf_macro_$index]
+    set net [odb::dbNet_create $block clknet_macro_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$best findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $buffer setPlacementStatus PLACED
+    dict set macro_buffers $key $net
+    puts [format "CTS %s beside %s, twin of %s %.1f um away" [$buffer getName] [$inst getName] \
+      [$best getName] [expr {double($best_distance) / $dbu}]]
   }
-  if {$best eq ""} {
-    error "no leaf of $old_net for [[$iterm getInst] getName]"
-  }
-  $iterm connect $best
-  puts [format "CTS %s/%s on %s of %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] $old_net [expr {double($best_distance) / $dbu}]]
+  $iterm connect [dict get $macro_buffers $key]
 }
+global_connect
 
 # TIMING WITH THE TREE
 # Port budgets count from the tree's mean arrival, so the SDC is read again
@@ -110,6 +133,10 @@ set_propagated_clock [all_clocks]
 set_max_transition $::env(CLOCK_SLEW) -clock_path [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
+
+if {[info exists ::env(SLICE_LATENCY_FILE)]} {
+  source [file dirname [info script]]/trunk_balance.tcl
+}
 
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 detailed_placement

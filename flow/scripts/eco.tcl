@@ -13,31 +13,30 @@ foreach cell $::env(DONT_USE_CELLS) {
 set block [ord::get_db_block]
 
 # TIMING AS ROUTED
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Extraction in this session would drop the router's pin-access patches from
+# the database, which the incremental detailed route then reads as broken
+# nets. The routed parasitics come from the SPEF that the route stage wrote
+# in a session of its own; the kit has one set of extraction rules, so it
+# serves both corners.
+read_spef $::env(OUT_DIR)/5_2_route.spef
 puts "ECO before"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
 
 # REPAIR
 # Fill comes out first, so that new buffers find room, and goes back after.
 # Cells already placed are locked, so that only new and resized cells move.
 remove_fillers
 set placed {}
-set before {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
     lappend placed $inst
   }
-  set nets {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend nets [[$iterm getNet] getName]
-    }
-  }
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] $nets]
 }
 global_route -start_incremental
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent 10
@@ -53,43 +52,25 @@ foreach inst $placed {
     $inst setPlacementStatus PLACED
   }
 }
+global_route -end_incremental -allow_congestion
 
-# Nets on a new, resized, moved or removed cell lose their wires.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[dict exists $before $name] && [lrange [dict get $before $name] 0 1] eq $now} continue
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      dict set touched [[$iterm getNet] getName] 1
-    }
-  }
-}
-dict for {name state} $before {
-  if {[$block findInst $name] ne "NULL"} continue
-  foreach net [lindex $state 2] {
-    dict set touched $net 1
-  }
-}
+# REROUTE
+# Every signal net loses its detailed wires and keeps its global-route
+# guides, which the incremental global route brought up to date for the
+# changed nets. Rerouting only the changed nets left broken nets and a crash
+# in the router (run record slice-route-2); a whole detailed route from the
+# guides costs about as much as the first.
 set cleared 0
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "ECO [dict size $touched] nets touched, $cleared wires cleared"
-
-# The routed wires fill the global router's grid, so a few edges read as
-# congested; the detailed router settles them.
-global_route -end_incremental -allow_congestion
-
-# REROUTE
-# Nets whose pins moved or changed lose their wires, and the router starts
-# from the guides of the incremental global route.
-detailed_route -output_drc $::env(OUT_DIR)/5_3_eco.drc.rpt -droute_end_iter 64 -verbose 1
+puts "ECO $cleared signal wires cleared"
+detailed_route -output_drc $::env(OUT_DIR)/5_3_eco.drc.rpt \
+  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 if {![design_is_routed]} {
   error "unrouted nets remain"
 }
@@ -97,12 +78,19 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# The database is written ahead of extraction, which drops the router's
+# patches.
 write_db $::env(OUT_DIR)/5_3_eco.odb
 
 # TIMING AFTER
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT_DIR)/5_3_eco.spef
 puts "ECO after"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
+  > $::env(OUT_DIR)/5_3_eco.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/5_3_eco.hold.rpt
 report_design_area

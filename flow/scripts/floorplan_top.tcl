@@ -103,6 +103,8 @@ tapcell -distance $::env(TAP_DISTANCE) \
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
+
+source [file dirname [info script]]/clock_trunk.tcl
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
@@ -127,8 +129,11 @@ add_pdn_stripe -grid core -layer M9 -width $::env(BUMP_STRAP_WIDTH) -pitch $::en
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $::env(M8_M9_CUT_PITCH)
 
+# The core grid's straps stop at this halo, which is narrower than the rows'
+# keep-out: at the rows' own 2 um, the top rail of the spine's last row lay
+# in the halo, lost its vias, and dropped 11.75% (run record top-route-1).
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells rga_slice \
-  -halo [lrepeat 4 $::env(SLICE_HALO)]
+  -halo [lrepeat 4 $::env(PDN_SLICE_HALO)]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch $::env(M6_M7_CUT_PITCH)
 
 pdngen

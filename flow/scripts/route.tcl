@@ -66,6 +66,7 @@ write_db $::env(OUT_DIR)/$output.odb
 estimate_parasitics [expr {$stage eq "global" ? "-global_routing" : "-placement"}]
 if {$stage eq "detail"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OUT_DIR)/5_2_route.spef
 }
 report_tns
 report_wns

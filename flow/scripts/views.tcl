@@ -17,3 +17,31 @@ write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
 # PARASITICS
 # The kit has one set of extraction rules, so every corner's SPEF is the same.
 write_spef $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).spef
+
+# CLOCK LATENCY
+# The mean late arrival of the rising clk edge at the registers' clock pins,
+# counted from the clk pin. The top's tree delays its own registers to this
+# latency beyond the slices' clk pins.
+set total 0.0
+set count 0
+set low ""
+set high ""
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_memory]} continue
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  set total [expr {$total + $value}]
+  incr count
+  if {$low eq "" || $value < $low} { set low $value }
+  if {$high eq "" || $value > $high} { set high $value }
+}
+if {$count == 0} {
+  error "no register clock pins on clk"
+}
+set latency [open $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).latency w]
+puts $latency [format "%.1f" [expr {$total / $count}]]
+close $latency
+puts [format "VIEWS clock latency at %s: mean %.1f ps, %.1f to %.1f ps over %d registers" \
+  $::env(CORNER) [expr {$total / $count}] $low $high $count]

@@ -1,0 +1,219 @@
+# TRUNK BALANCE
+# Sourced by cts.tcl at the top, once the tree below clk_top is built. The
+# trunk's branches have the same number of buffers but not the same length:
+# the buffers of the early columns are made smaller until the slices' clk
+# pins arrive together. Then the top's registers are delayed, by buffers
+# beside the tap and as strong as it, to the slices' pins plus the slice's
+# own mean latency (SLICE_LATENCY_FILE, written with the slice's SS view), so
+# that both levels' registers share one mean arrival.
+#
+# The trunk runs on M6 and M7 at double width, so its arrivals are read with
+# that wire (TRUNK_WIRE_RES, TRUNK_WIRE_CAP); the tree below clk_top with the
+# clock wire that it was built with.
+
+# LEAF BUFFERS
+# For sparse sinks, such as the TAP's registers, the tree builder leaves a
+# leaf buffer at its branch point, up to 110 um from its registers, and the
+# routed leaf wire gave 147.5 ps of clock slew at TT (run record
+# top-route-1). A leaf buffer that stands more than LEAF_MOVE um from the
+# centre of its sinks moves onto it; legalizing follows in cts.tcl.
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[$iterm isInputSignal]} {
+      if {[string match BUF* [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} {
+        set leaf 0
+      }
+      lappend sinks $iterm
+    }
+  }
+  if {!$leaf || $driver eq "" || [llength $sinks] == 0 || [$driver isDoNotTouch]} continue
+  if {![string match BUF* [[$driver getMaster] getName]]} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set cx [expr {round($sum_x / [llength $sinks])}]
+  set cy [expr {round($sum_y / [llength $sinks])}]
+  lassign [$driver getLocation] x y
+  set distance [expr {double(abs($x - $cx) + abs($y - $cy)) / $dbu}]
+  if {$distance > $::env(LEAF_MOVE)} {
+    $driver setLocation $cx $cy
+    incr moved
+    puts [format "CTS leaf %s moved %.1f um onto its %d sinks" [$driver getName] $distance [llength $sinks]]
+  }
+}
+puts "CTS $moved leaf buffers moved"
+estimate_parasitics -placement
+
+set fh [open $::env(SLICE_LATENCY_FILE)]
+set slice_latency [string trim [read $fh]]
+close $fh
+
+proc clock_arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {![string is double -strict $value] || abs($value) > 1e6} {
+    error "no clk arrival at [get_full_name $pin]"
+  }
+  return $value
+}
+
+# Slice clk pins by column.
+set slice_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "rga_slice"} continue
+  set net [[$inst findITerm clk] getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    }
+  }
+  if {![regexp {^clkbuf_column(\d+)_} $driver -> column]} {
+    error "[$inst getName]/clk is not on a trunk column ($driver)"
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    if {[string match */clk [get_full_name $pin]]} {
+      dict lappend slice_pins $column $pin
+    }
+  }
+}
+proc column_arrivals {} {
+  global slice_pins
+  set arrivals {}
+  dict for {column pins} $slice_pins {
+    set worst ""
+    foreach pin $pins {
+      set value [clock_arrival $pin]
+      if {$worst eq "" || $value > $worst} {
+        set worst $value
+      }
+    }
+    dict set arrivals $column $worst
+  }
+  return $arrivals
+}
+proc spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+proc trunk_swap {inst master} {
+  $inst setDoNotTouch 0
+  $inst swapMaster $master
+  $inst setDoNotTouch 1
+}
+
+set_wire_rc -clock -resistance $::env(TRUNK_WIRE_RES) -capacitance $::env(TRUNK_WIRE_CAP)
+estimate_parasitics -placement
+
+# BRANCHES
+set ladder $::env(TRUNK_LADDER)
+set arrivals [column_arrivals]
+puts [format "CTS trunk before balance: %s, spread %.1f ps" $arrivals [spread $arrivals]]
+set spent {}
+for {set round 0} {$round < 60} {incr round} {
+  set spread_now [spread $arrivals]
+  if {$spread_now < 2.0} break
+  # The earliest column gives up drive on its largest inner buffer; the
+  # first (at the junction) and the last (at the pins) keep theirs. A step
+  # that widens the spread is taken back, and that buffer is left alone.
+  set early [lindex [lsort -real -stride 2 -index 1 $arrivals] 0]
+  set inner {}
+  set last 0
+  foreach inst [$block getInsts] {
+    if {![regexp "^clkbuf_column${early}_(\\d+)\$" [$inst getName] -> k]} continue
+    lappend inner [list $k $inst]
+    set last [expr {max($last, $k)}]
+  }
+  set candidate ""
+  set candidate_rank -1
+  foreach entry $inner {
+    lassign $entry k inst
+    if {$k == 0 || $k == $last || [$inst getName] in $spent} continue
+    set rank [lsearch $ladder [[$inst getMaster] getName]]
+    if {$rank >= 0 && $rank < [llength $ladder] - 1 && ($candidate eq "" || $rank < $candidate_rank)} {
+      set candidate $inst
+      set candidate_rank $rank
+    }
+  }
+  if {$candidate eq ""} break
+  set old_master [$candidate getMaster]
+  trunk_swap $candidate [[ord::get_db] findMaster [lindex $ladder [expr {$candidate_rank + 1}]]]
+  estimate_parasitics -placement
+  set trial [column_arrivals]
+  if {[spread $trial] >= $spread_now} {
+    trunk_swap $candidate $old_master
+    estimate_parasitics -placement
+    lappend spent [$candidate getName]
+    continue
+  }
+  set arrivals $trial
+  puts [format "CTS trunk %s now %s, spread %.1f ps" [$candidate getName] \
+    [[$candidate getMaster] getName] [spread $arrivals]]
+}
+set pin_mean 0.0
+foreach value [dict values $arrivals] {
+  set pin_mean [expr {$pin_mean + $value / [dict size $arrivals]}]
+}
+set tap [$block findInst clkbuf_top_tap]
+set tap_input [get_pins clkbuf_top_tap/A]
+set tap_arrival [clock_arrival $tap_input]
+puts [format "CTS trunk slice pins %s, mean %.1f ps, spread %.1f ps; top tap input %.1f ps" \
+  $arrivals $pin_mean [spread $arrivals] $tap_arrival]
+
+# TOP REGISTERS
+set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+estimate_parasitics -placement
+set top_pins {}
+foreach pin [all_registers -rise_clock clk -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq "rga_slice" || [get_property $cell is_memory]} continue
+  lappend top_pins $pin
+}
+proc top_mean {} {
+  global top_pins tap_input tap_arrival
+  set total 0.0
+  foreach pin $top_pins {
+    set total [expr {$total + [clock_arrival $pin]}]
+  }
+  return [expr {$tap_arrival + $total / [llength $top_pins] - [clock_arrival $tap_input]}]
+}
+set target [expr {$pin_mean + $slice_latency}]
+set delay_master [[ord::get_db] findMaster $::env(TRUNK_DELAY_BUFFER)]
+set mean [top_mean]
+puts [format "CTS top registers: %d, mean %.1f ps, target %.1f ps (slice latency %.1f ps)" \
+  [llength $top_pins] $mean $target $slice_latency]
+set step 10.0
+for {set index 0} {$index < 40} {incr index} {
+  set deficit [expr {$target - $mean}]
+  if {$deficit <= $step / 2.0} break
+  lassign [$tap getLocation] x y
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_top_delay_$index]
+  set net [odb::dbNet_create $block clknet_top_delay_$index]
+  $net setSigType CLOCK
+  set output [[$tap findITerm Y] getNet]
+  $tap setDoNotTouch 0
+  [$tap findITerm Y] disconnect
+  [$tap findITerm Y] connect $net
+  $tap setDoNotTouch 1
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation $x [expr {$y + round(3.0 * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set previous $mean
+  set mean [top_mean]
+  set step [expr {$mean - $previous}]
+}
+puts [format "CTS top registers delayed by %d buffers: mean %.1f ps, target %.1f ps" $index $mean $target]
