@@ -365,6 +365,18 @@ registers.
 
 The top's own flops are balanced to the mean arrival at the slices' flops.
 
+The trunk is built with the floorplan (``flow/scripts/clock_trunk.tcl``): fixed
+SLVT buffers about every 90 um along the route, the same number of buffers on
+each column's branch, and the last of them on the spine's centre line between
+the column's two ``clk`` pins. After the tree of the top's registers is built,
+the inner buffers of the nearer columns are made smaller until the pins arrive
+together, and the top's registers, which hang on a tap at the spine junction,
+are delayed by buffers to the slices' pins plus the slice's mean clock latency
+at SS (``flow/scripts/trunk_balance.tcl``). The band is held by soft placement
+blockages along the spine's centre line and around each trunk buffer; the
+buffers sit on the top's ordinary followpins and straps, with no straps of
+their own.
+
 Floorplan
 ---------
 

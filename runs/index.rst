@@ -110,6 +110,16 @@ estimate.
      - 0
      - 0
      - 29,446 cells, 67% with the slices
+   * - `slice-route-3 <slice_route_3.rst>`_
+     - f65809d
+     - rga_slice
+     - ECO, GDS, full signoff (OPEN)
+     - +10.0 (signoff +1.1)
+     - 0
+     - +10.0 (signoff +9.2 at FF)
+     - 0
+     - 0
+     - 42,352 cells, 58%
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.
