@@ -104,7 +104,8 @@ gives what the named run showed at the commit recorded in the run table.
        300 ps top, 260 ps slice, 40 ps margin. At six slices the trunk enters west
        of the middle column and its longest route is about 0.7 mm.
      - ``make flat-timing`` (top-route-1: insertion 751.0 ps and skew 233.1 ps at SS,
-       failing; the trunk does not yet bring the six slice pins together)
+       failing; top-route-2, with the trunk built with the floorplan: insertion
+       578.2 ps at SS passes, skew 118.0 ps at SS fails and 85.9 ps at FF passes)
    * - R14
      - The top took the whole clock-cell IR allowance, leaving none to the slices.
      - serious

@@ -120,6 +120,16 @@ estimate.
      - 0
      - 0
      - 42,352 cells, 58%
+   * - `top-route-2 <top_route_2.rst>`_
+     - f65809d
+     - rga_top
+     - ECO, GDS, full signoff
+     - +16.6 after the ECO
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 29,498 cells, 67% with the slices
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.

@@ -80,5 +80,5 @@ denser M5 straps and now peaks at the window banks' M4 rails, whose only
 connection is the M5 straps that cross them; a macro grid with more M5 over the
 window banks is the next step.
 
-Scan flush on the final netlist (``make scan-flush-slice``) passes: four chains,
-5,076 bits compared, no mismatch.
+Scan flush on the final netlist (``make scan-flush-slice``) passes: four chains
+of 1,205 flops, 5,076 bits compared, no mismatch.

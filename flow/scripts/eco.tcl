@@ -76,7 +76,11 @@ if {![design_is_routed]} {
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+# The padding is the placer's room for pin access; with the design routed,
+# the check judges legality alone. At the top, one new cell stood closer to
+# a fixed neighbour than the padding, and the check failed after routing.
+set_placement_padding -global -left 0 -right 0
+check_placement -verbose
 
 # The database is written ahead of extraction, which drops the router's
 # patches.

@@ -11,38 +11,39 @@ window banks and four grid banks, 48 macros in all.
 
 ![routed slice](runs/slice_routed.png)
 
-The routed grid slice (run slice-route-2): grid banks against the far edge,
+The routed grid slice (run slice-route-3): grid banks against the far edge,
 window banks by the beat input registers, cells and fill in light blue.
 
 The block is not signed off. Both levels are routed to GDS and have had a full
-`signoff run`; the slice is OPEN with four items, and the top's misses are listed with
-figures in its run record. `signoff/pending` lists every miss with its figure.
+`signoff run`: the slice (slice-route-3) is OPEN on two items, IR drop and one
+clock pin's slew; the top's run (top-route-2) is recorded in its run record.
+`signoff/pending` lists every miss with its figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup -23.2 ps on 14 endpoints; top: -17.1 ps, outputs -29.8 ps with the slices' views; flat -147.0 ps | slice-route-2, top-route-1 |
-| hold at FF | 0 | slice: -3.4 ps on one endpoint; top: met with the slices' views; flat -92.9 ps | slice-route-2, top-route-1 |
+| core clock at SS | 1,000 ps | slice: setup +1.1 ps in signoff; top: see top-route-2; flat -69.4 ps (top `beat_data` registers to slice 5) | slice-route-3, top-route-2 |
+| hold at FF | 0 | slice: +9.2 ps in signoff; top: see top-route-2; flat -6.0 ps | slice-route-3, top-route-2 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 42,360 placed, top 29,446 placed, 283,606 in all | slice-route-2, top-route-1 |
-| SLVT share | at most 32% | slice 11.3%, top 2.7%, 10.4% of all cells | `make targets`, top-route-1 |
-| slice utilization | 54% at RTL freeze | 57.9% routed with fill excluded (56.3% placed) | slice-route-2 |
-| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-1 |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 751.0 ps, skew 233.1 ps at SS (fails) | `make flat-timing`, top-route-1 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.578% (4.05 mV); top VDD 2.95%, VSS 11.75% along one row of the spine | slice-route-2, top-route-1 |
-| IR at clock cells, summed | 1.6% | 50.67 mV (7.2%) at a top clock buffer (fails) | `make clock-ir`, top-route-1 |
-| virus power | | slice 70.6 mW (52.5 mW of it the SRAMs' estimate); top 438.5 mW in all | slice-route-2, top-route-1 |
-| memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of the slice level; the top's gate-level runs pass too | bench runs mbist, mbist_stuck |
+| cells | about 240,000 in all | slice 42,352, top 29,498, 283,610 in all (fill and taps aside) | slice-route-3, top-route-2 |
+| SLVT share | at most 32% | slice 11.2%, top 2.6%, 10.3% of all cells | `make targets`, top-route-2 |
+| slice utilization | 54% at RTL freeze | 57.4% routed (`make targets`) | slice-route-3 |
+| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-2 |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 578.2 ps at SS (passes); skew 118.0 ps at SS (fails), 85.9 ps at FF | `make flat-timing`, top-route-2 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.368% VDD, 0.373% VSS (fails); top: see top-route-2 | slice-route-3, top-route-2 |
+| IR at clock cells, summed | 1.6% | see top-route-2 | `make clock-ir`, top-route-2 |
+| virus power | | slice 70.6 mW (52.5 mW of it the SRAMs' estimate); top: see top-route-2 | slice-route-3, top-route-2 |
+| memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-2) every run also passes on the synthesized and the final netlist
+(slice-route-3) every run also passes on the synthesized and the final netlist
 from three random starts and from all ones, memory BIST through the TAP among
 them. At the slice level coverage is 99.8% of lines and 99.6% of branches, and the
 benches catch 26 of 30 mutants and 15 of 20 in control logic; the top's run
-(top-route-1) passes the same bars and its gate-level runs. The model's 35 tests
+(top-route-2) passes the same bars and its gate-level runs. The model's 35 tests
 pass.
 
 ## RTL freeze
@@ -54,7 +55,7 @@ RTL has not changed since 8b31ea2.
 
 | level | cell area | macro area | utilization | run |
 |---|---|---|---|---|
-| slice | 5,466 um^2 routed, fill excluded | 6,742 um^2 | 57.9% of a 145.80 um core | slice-route-2 |
+| slice | 5,466 um^2 routed, fill excluded | 6,742 um^2 | 57.9% of a 145.80 um core | slice-route-2 (slice-route-3: 5,465.8 um^2) |
 | top | 4,328 um^2 routed (29,446 cells), fill excluded | 6 slices, 131,353 um^2 | 67% of the core with the slices | top-route-1 |
 
 At 54% the slice's routed cells and macros need 22,607 um^2 of core, a square of
@@ -104,17 +105,22 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
-- The ECO stage (`make eco-slice`) breaks nets in its detailed route, so the
-  final views come from the routed database and the last setup, hold and slew
-  misses are not repaired (run record slice-route-2).
-- Flat timing and IR at the clock cells fail (run record top-route-1); both
-  stand in `signoff/pending`. The top's VSS rise concentrates on one row of the
-  spine, whose cause was not traced yet.
-- The crossing entries and the corrected power entry of the top were written
-  after its full run and were checked only by `--only power,ir`.
-- The top's clock trunk is built by the tree builder with SLVT buffers and a
-  double-width, double-spacing rule on its nets; no band is reserved for it in
-  the spine, and it is not routed on M6 and M7 alone.
+- Flat timing fails on setup (-69.4 ps, the top's `beat_data` registers to the
+  far column's slice), FF hold (-6.0 ps) and SS skew (118.0 ps); insertion now
+  passes (run record top-route-2). The trunk's balance is computed at the
+  clock tree stage from estimated wires: routed, the slices' registers arrive
+  about 51 ps after the top's on average (533.9 against 482.8 ps at SS).
+- The slice's drop (0.37%) peaks at the window banks, which connect to the grid
+  only through the M5 straps that cross their M4 rails; one slice clock pin
+  hangs straight on a branch of the tree (run record slice-route-3).
+- The trunk's band is held by soft placement blockages and its buffers have no
+  straps of their own (hard blockages take the rows away, and the legality
+  check then finds the taps and the trunk outside any row).
+- The route stage's own extraction and the ECO's reading of that stage's SPEF
+  disagree at the top (no setup miss against -103.1 ps); the cause was not
+  traced (run record top-route-2).
+- `make signoff` has been run stage by stage, not in one go from a clean
+  checkout.
 - No lockup latches were added. Each chain stays inside one level's tree, and
   shift-mode hold is repaired by the flow and checked by `signoff` at every corner.
 - The bench checks one readout beat a cycle only on readouts with no updates
