@@ -112,7 +112,8 @@ gives what the named run showed at the commit recorded in the run table.
      - 1.3% top and 0.3% slice; a script sums both levels at every clock cell.
      - ``ir`` at both levels and ``make clock-ir`` (slice 0.578%, top 2.95% on VDD and
        11.75% on VSS, worst clock cell 50.67 mV; all failing, in slice-route-2 and
-       top-route-1)
+       top-route-1; slice 0.373%, top 2.26%, worst clock cell 36.06 mV, still
+       failing, in slice-route-3 and top-route-2)
    * - R15
      - Alternating VDD and VSS on one 50 um grid roughly doubles the top's drop.
      - serious
@@ -147,7 +148,8 @@ gives what the named run showed at the commit recorded in the run table.
      - One 50 um lattice with VDD and VSS on alternate sites; the M8 and M9 straps
        are sized for that spacing and the 1.3% and 0.3% split is rechecked.
      - ``ir`` at the top with those bump sources, ``signoff/rga_top_bumps.toml`` (top-route-1:
-       VDD 2.95%, VSS 11.75% along one spine row; failing)
+       VDD 2.95%, VSS 11.75% along one spine row; top-route-2, with that row's vias
+       restored and M7 at 5.4 um: VDD 2.20%, VSS 2.26%; failing)
    * - R20
      - A seed frame whose group is cut short leaves power-up contents in that tile,
        and later frames only average them away slowly.

@@ -81,3 +81,52 @@ Final database: 29,498 cells (fill and taps aside), 4,329.0 um^2 of cells,
 SLVT 2.6%. ``make targets``: slice utilization 57.4%, SLVT 10.3% of 283,610
 cells in all, widest channel 10.01 um; all pass. ``make scan-flush-top``: 28
 chains, 35,691 bits compared, no mismatch.
+
+``signoff run`` with ``--record`` (patience 4, six jobs) judged the top with the
+slices as their Liberty views. It passed lock, size, structure, design, equiv,
+rtl, bench, coverage, mutants, gatesim (every case on both netlists), grid,
+crossings (the entries written after top-route-1 now pass), LVS, macros,
+placement, parasitics, corners, power, constrained, exceptions and sdc. What it
+finds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - limit
+     - top-route-1
+   * - setup, func, SS
+     - -18.2 ps on 1 endpoint, ``u_readout.take_turn[0]`` to ``out_word[40]``
+     - 0
+     - -17.1 ps on 2, outputs -29.8 ps
+   * - hold, FF
+     - -9.2 ps on 3 endpoints, slice ``read_data`` to ``u_readout.queue_word``
+     - 0
+     - met
+   * - data slew
+     - 22 pins at SS, worst 411.7 ps at ``wire12670/A``; 6 at TT, 5 at FF
+     - 320 ps
+     - 287 pins, worst 502 ps
+   * - clock-pin slew, TT
+     - 70.4 ps on 2 of 4,929 pins, ``seed_valid[1]_reg/CLK``
+     - 60 ps
+     - 147.5 ps on the TAP's pins, 262 ps at the slice pins
+   * - IR drop
+     - VDD 2.20% (15.4 mV) at ``g_slice[3]``, VSS 2.26% (15.8 mV) at
+       ``g_slice[0]``, both at a node in the slice's centre
+     - 1.3%
+     - VDD 2.95%, VSS 11.75% along one spine row
+
+The worst drop among the top's own cells is 7.1 mV (1.0%), at the trunk buffer
+``clkbuf_trunk_2`` in the edge channel. The slack, clock and electrical rows
+had been taken out of ``signoff/pending`` ahead of the run on the flow's figures,
+so the run reads FAIL on slack and clocks; the rows now hold the figures above.
+
+Our checks on these databases: ``make flat-timing`` fails on setup (-69.4 ps at SS,
+the top's ``beat_data`` registers to the far column's slice), FF hold (-6.0 ps)
+and SS skew (118.0 ps, 460.2 to 578.2 ps over 33,753 registers); insertion
+(578.2 ps at SS, 410.8 ps at FF) and FF skew (85.9 ps) pass. Mean arrival at SS
+is 482.8 ps at the top's registers and 533.9 ps at the slices'. ``make
+clock-ir`` fails: 36.06 mV at ``g_slice[0].u_slice/clkbuf_macro_4``, 4.87 mV of
+it in the slice and 31.19 mV from the top, against 11.2 mV.

@@ -23,17 +23,17 @@ clock pin's slew; the top's run (top-route-2) is recorded in its run record.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup +1.1 ps in signoff; top: see top-route-2; flat -69.4 ps (top `beat_data` registers to slice 5) | slice-route-3, top-route-2 |
-| hold at FF | 0 | slice: +9.2 ps in signoff; top: see top-route-2; flat -6.0 ps | slice-route-3, top-route-2 |
+| core clock at SS | 1,000 ps | slice: setup +1.1 ps in signoff; top: -18.2 ps on one endpoint in signoff, with the slices' views; flat -69.4 ps (top `beat_data` registers to slice 5) | slice-route-3, top-route-2 |
+| hold at FF | 0 | slice: +9.2 ps in signoff; top: -9.2 ps on three endpoints in signoff; flat -6.0 ps | slice-route-3, top-route-2 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
 | cells | about 240,000 in all | slice 42,352, top 29,498, 283,610 in all (fill and taps aside) | slice-route-3, top-route-2 |
 | SLVT share | at most 32% | slice 11.2%, top 2.6%, 10.3% of all cells | `make targets`, top-route-2 |
 | slice utilization | 54% at RTL freeze | 57.4% routed (`make targets`) | slice-route-3 |
 | top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-2 |
 | insertion delay, skew | 600 ps, 100 ps flat | insertion 578.2 ps at SS (passes); skew 118.0 ps at SS (fails), 85.9 ps at FF | `make flat-timing`, top-route-2 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.368% VDD, 0.373% VSS (fails); top: see top-route-2 | slice-route-3, top-route-2 |
-| IR at clock cells, summed | 1.6% | see top-route-2 | `make clock-ir`, top-route-2 |
-| virus power | | slice 70.6 mW (52.5 mW of it the SRAMs' estimate); top: see top-route-2 | slice-route-3, top-route-2 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.368% VDD, 0.373% VSS; top 2.20% VDD, 2.26% VSS at the slices' centre nodes (both fail) | slice-route-3, top-route-2 |
+| IR at clock cells, summed | 1.6% | 36.06 mV (5.2%) at a slice's macro clock buffer, 31.19 mV of it from the top (fails) | `make clock-ir`, top-route-2 |
+| virus power | | slice 70.6 mW (52.5 mW of it the SRAMs' estimate); top: see the run record | slice-route-3, top-route-2 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
