@@ -82,12 +82,14 @@ SLVT 2.6%. ``make targets``: slice utilization 57.4%, SLVT 10.3% of 283,610
 cells in all, widest channel 10.01 um; all pass. ``make scan-flush-top``: 28
 chains, 35,691 bits compared, no mismatch.
 
-``signoff run`` with ``--record`` (patience 4, six jobs) judged the top with the
-slices as their Liberty views. It passed lock, size, structure, design, equiv,
+``signoff run`` with ``--record`` (patience 4, six jobs, 82 minutes) judged the
+top with the slices as their Liberty views. Its verdict is FAIL, on slack and
+clocks (see below); ir, electrical and levels are open. It passed routing, DRC
+(on 413 of 2,065 windows, as the deck samples them), lock, size, structure, design, equiv,
 rtl, bench, coverage, mutants, gatesim (every case on both netlists), grid,
 crossings (the entries written after top-route-1 now pass), LVS, macros,
-placement, parasitics, corners, power, constrained, exceptions and sdc. What it
-finds:
+placement, parasitics, corners, power (438.4 mW), constrained, exceptions, sdc
+and goals. What it finds:
 
 .. list-table::
    :header-rows: 1

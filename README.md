@@ -16,7 +16,9 @@ window banks by the beat input registers, cells and fill in light blue.
 
 The block is not signed off. Both levels are routed to GDS and have had a full
 `signoff run`: the slice (slice-route-3) is OPEN on two items, IR drop and one
-clock pin's slew; the top's run (top-route-2) is recorded in its run record.
+clock pin's slew; the top's (top-route-2) reads FAIL on setup (-18.2 ps), FF
+hold (-9.2 ps) and two clock pins' slew, whose pending rows were written after
+the run, with IR, data slew and the slice's verdict open.
 `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
@@ -33,7 +35,7 @@ clock pin's slew; the top's run (top-route-2) is recorded in its run record.
 | insertion delay, skew | 600 ps, 100 ps flat | insertion 578.2 ps at SS (passes); skew 118.0 ps at SS (fails), 85.9 ps at FF | `make flat-timing`, top-route-2 |
 | IR drop at virus power | 1.3% top, 0.3% slice | slice 0.368% VDD, 0.373% VSS; top 2.20% VDD, 2.26% VSS at the slices' centre nodes (both fail) | slice-route-3, top-route-2 |
 | IR at clock cells, summed | 1.6% | 36.06 mV (5.2%) at a slice's macro clock buffer, 31.19 mV of it from the top (fails) | `make clock-ir`, top-route-2 |
-| virus power | | slice 70.6 mW (52.5 mW of it the SRAMs' estimate); top: see the run record | slice-route-3, top-route-2 |
+| virus power | | slice 70.6 mW (52.5 mW of it the SRAMs' estimate); top 438.4 mW in all | slice-route-3, top-route-2 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
