@@ -137,13 +137,13 @@ $(SLICE)/4_cts.odb: $(SLICE)/cts.sha256
 	  $(call run_openroad,$(SCRIPTS)/cts.tcl)
 	@grep -E '^(tns|wns|worst slack|CTS)' $@.log | head -20
 
-$(eval $(call stamp,$(SLICE)/grt.sha256,$(SLICE)/4_cts.odb $(SLICE_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts) $(rga_slice_route)))
+$(eval $(call stamp,$(SLICE)/grt.sha256,$(SLICE)/4_cts.odb $(SLICE_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts) $(rga_slice_route)))
 $(SLICE)/5_1_grt.odb: $(SLICE)/grt.sha256
 	env ROUTE_STAGE=global DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
 
-$(eval $(call stamp,$(SLICE)/drt.sha256,$(SLICE)/5_1_grt.odb $(SLICE_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_route)))
+$(eval $(call stamp,$(SLICE)/drt.sha256,$(SLICE)/5_1_grt.odb $(SLICE_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_route)))
 $(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
 	env ROUTE_STAGE=detail DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
@@ -153,7 +153,7 @@ $(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
 # The last setup, hold and slew misses are repaired on the routed database,
 # with both corners loaded and the route stage's extracted parasitics, and
 # the whole design is routed again from the updated guides.
-$(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
+$(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
 $(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) \
 	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
@@ -173,7 +173,7 @@ $(SLICE)/final.gds: $(SLICE)/final.odb $(SCRIPTS)/gds.sh
 
 $(SLICE)/rga_slice.lef: $(SLICE)/final.odb
 
-$(SLICE)/rga_slice_%.lib: $(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl
+$(SLICE)/rga_slice_%.lib: $(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* \
 	  LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
 
@@ -256,23 +256,26 @@ $(TOP)/4_1_trunk.odb: $(TOP)/trunk.sha256
 	env OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_cts) $(call run_openroad,$(SCRIPTS)/trunk.tcl)
 	@grep '^TRUNK' $@.log
 
-$(eval $(call stamp,$(TOP)/grt.sha256,$(TOP)/4_1_trunk.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_route)))
+$(eval $(call stamp,$(TOP)/grt.sha256,$(TOP)/4_1_trunk.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_route)))
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
 	env ROUTE_STAGE=global ROUTE_INPUT=4_1_trunk DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
 
-$(eval $(call stamp,$(TOP)/drt.sha256,$(TOP)/5_1_grt.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SETTINGS),$(rga_top_place) $(rga_top_route)))
+$(eval $(call stamp,$(TOP)/drt.sha256,$(TOP)/5_1_grt.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_route)))
 $(TOP)/5_2_route.odb: $(TOP)/drt.sha256
 	env ROUTE_STAGE=detail DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
-$(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
+# At the top, the ECO also balances the trunk and the top's delay chain again
+# on the routed parasitics (trunk_trim.tcl).
+$(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/trunk_trim.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
 $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) \
+	  TRUNK_TRIM=$(SCRIPTS)/trunk_trim.tcl SLICE_LATENCY_FILE=$(SLICE)/rga_slice_SS.latency \
 	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
-	@grep -E -A2 '^ECO' $@.log | tail -12
+	@grep -E -A2 '^(ECO|TRIM)' $@.log | tail -16
 
 $(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
@@ -304,7 +307,7 @@ bumps-top: $(TOP)/bumps.toml
 bumps-check: $(TOP)/bumps.toml
 	cmp $< signoff/rga_top_bumps.toml
 
-$(TOP)/rga_top_%.lib: $(TOP)/final.odb $(TOP_SDC) $(SCRIPTS)/views.tcl
+$(TOP)/rga_top_%.lib: $(TOP)/final.odb $(TOP_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl
 	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TIMING_VIEW=1 CORNER=$* BLOCK_LEFS=$(SLICE)/rga_slice.lef \
 	  BLOCK_LIBS=$(SLICE)/rga_slice_$*.lib LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
 

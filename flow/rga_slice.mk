@@ -11,7 +11,10 @@ rga_slice_synth := \
 # The grid channels come out at about 34 um inside the halos at a 146 um core.
 # M5 straps stand 2.7 um apart: at 5.4 um the slice's own drop was 0.578%
 # against the specification's 0.3%, at the window banks' M4 rails and along
-# the followpins between straps (run record slice-route-2).
+# the followpins between straps (run record slice-route-2). M6 straps stand
+# 2.7 um apart: at 5.4 um the drop was 0.368% VDD and 0.373% VSS, worst at
+# the window banks, whose current reaches M6 along the M5 straps (run record
+# slice-route-3); M6 carried 17% of its global-route capacity in signals.
 rga_slice_floorplan := \
   CORE_UTILIZATION=54 \
   CORE_MARGIN=1.08 \
@@ -26,7 +29,7 @@ rga_slice_floorplan := \
   PIN_MIN_DISTANCE=0.096 \
   TAP_DISTANCE=25 \
   PDN_M5_PITCH=2.7 \
-  PDN_M6_PITCH=5.4
+  PDN_M6_PITCH=2.7
 
 # PLACEMENT
 rga_slice_place := \

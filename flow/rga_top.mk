@@ -8,9 +8,11 @@ rga_top_synth := \
   BLACK_BOXES=rga_slice
 
 # FLOORPLAN
-# M7 straps stand 5.4 um apart over the slices: at 10.8 um the slices drew
-# 2.95% of drop on VDD through the M6 to M7 vias (run record top-route-1),
-# and M7 carried 0.15% of the signal routing.
+# M7 straps stand 2.7 um apart: at 10.8 um the slices drew 2.95% of drop on
+# VDD through the M6 to M7 vias (run record top-route-1), at 5.4 um 2.20%,
+# worst at the slices' centre nodes (top-route-2), and M7 carried 0.12% of
+# the global route. The slices' M6 straps went from 5.4 to 2.7 um with it,
+# which doubles the M6 to M7 crossings again.
 # The clock trunk is built here with fixed SLVT buffers about every 90 um
 # (clock_trunk.tcl), in a band of 2.2 um along the spine's centre line and
 # 1 um keep-outs elsewhere.
@@ -27,7 +29,7 @@ rga_top_floorplan := \
   PDN_SLICE_HALO=1 \
   CLOCK_PIN_OFFSET=4 \
   TAP_DISTANCE=25 \
-  PDN_M7_PITCH=5.4 \
+  PDN_M7_PITCH=2.7 \
   M6_M7_CUT_PITCH="0.078 0.078" \
   BUMP_STRAP_WIDTH=1.6 \
   BUMP_STRAP_PITCH=5.0 \
@@ -38,6 +40,10 @@ rga_top_floorplan := \
   TRUNK_KEEPOUT=1
 
 # PLACEMENT
+# The global router applies the clock layers only to the tree's inner nets,
+# so the trunk and the upper levels of the tree below clk_top run on M6 and
+# M7, where the trunk's rule applies; with M4 to M7 the trunk was routed on
+# M4 and M5 (run record top-route-2), whose rule it did not carry.
 rga_top_place := \
   PLACE_DENSITY=0.55 \
   CELL_PAD=1 \
@@ -45,7 +51,7 @@ rga_top_place := \
   SETUP_REPAIR=1 \
   MAX_UTILIZATION=70 \
   SIGNAL_LAYERS=M2-M7 \
-  CLOCK_LAYERS=M4-M7
+  CLOCK_LAYERS=M6-M7
 
 # SCAN
 # The TAP runs on tck and the reset synchronizer feeds every reset, so both
@@ -60,10 +66,14 @@ rga_top_scan := \
 # CLOCK TREE
 # The trunk from the floorplan feeds the slices' clk pins; the tree builder
 # gets only clk_top (the top's registers) and tck. The trunk's branches are
-# balanced with its own wire (M6 at double width), the early ones giving up
-# drive along the ladder (without BUFx6f and BUFx4f: a step from BUFx8 to
-# BUFx6f widened the spread in a trial), and the top's registers are delayed
-# by buffers like the tap to the slices' pins plus the slice's mean latency (trunk_balance.tcl).
+# balanced with its own wire (M6's resistance and capacitance; the rule adds
+# spacing only), the early ones giving up drive along the ladder (without
+# BUFx6f and BUFx4f: a step from BUFx8 to BUFx6f widened the spread in a
+# trial), and the top's registers are delayed by buffers like the tap to the
+# slices' pins plus the slice's mean latency (trunk_balance.tcl). The ECO
+# balances both again on the routed parasitics (trunk_trim.tcl), with no
+# clock arrival beyond 590 ps where it can (the specification's 600 ps flat
+# insertion, less 10 ps).
 # Leaf buffers more than 10 um from their sinks' centre move onto it.
 # The clock slew bound is 50 ps at SS, as in the slice, where 70 ps gave up
 # to 79.5 ps at TT in sign-off.
@@ -72,11 +82,13 @@ rga_top_cts := \
   CTS_HELD_MACROS=fake* \
   CTS_CLOCK_NETS="clk_top tck" \
   LEAF_MOVE=10 \
-  TRUNK_NDR="M6:0.064 M7:0.064" \
-  TRUNK_WIRE_RES=5.93E-03 \
-  TRUNK_WIRE_CAP=1.76E-01 \
+  TRUNK_NDR_WIDTH="M6:0.032 M7:0.032" \
+  TRUNK_NDR_SPACING="M6:0.064 M7:0.064" \
+  TRUNK_WIRE_RES=1.18619E-02 \
+  TRUNK_WIRE_CAP=1.76146E-01 \
   TRUNK_LADDER="BUFx12f_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL" \
   TRUNK_DELAY_BUFFER=BUFx12f_ASAP7_75t_SL \
+  TRIM_INSERTION=590 \
   CTS_ROOT_BUF=BUFx12f_ASAP7_75t_SL \
   CTS_BUFFERS="BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL" \
   CTS_CLUSTER_SIZE=12 \

@@ -36,6 +36,93 @@ foreach inst [$block getInsts] {
   }
 }
 global_route -start_incremental
+# At the top, the clock trunk's branches and the delay of the top's own
+# registers are balanced again on the routed parasitics (trunk_trim.tcl).
+if {[info exists ::env(TRUNK_TRIM)]} {
+  source $::env(TRUNK_TRIM)
+}
+
+# REGISTERS ON BRANCH NETS
+# The tree builder leaves the odd register on a net between tree levels, far
+# from its driver: one such pin read 78.5 ps of clock slew at TT in sign-off
+# against 60 (run record slice-route-3). Each goes to the leaf net of the
+# same tree whose driver stands nearest, if its own driver is more than
+# 15 um away. A branch net is one that also feeds the tree's own buffers.
+proc eco_is_buffer {inst} {
+  return [string match BUF* [[$inst getMaster] getName]]
+}
+proc eco_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc eco_root {net} {
+  while 1 {
+    set driver [eco_driver $net]
+    if {$driver eq "" || ![eco_is_buffer $driver]} {
+      return [$net getName]
+    }
+    set input [[$driver findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return [$net getName]
+    }
+    set net $input
+  }
+}
+set eco_leaves {}
+set eco_strays {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [eco_driver $net]
+  if {$driver eq "" || ![eco_is_buffer $driver] || [string match clkbuf_macro_* [$driver getName]]} continue
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ([eco_is_buffer $inst] && [regexp {^(clkbuf|delaybuf)_} [$inst getName]])} {
+      incr buffers
+    } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0} continue
+  if {$buffers == 0} {
+    lappend eco_leaves [list $net $driver [eco_root $net]]
+  } else {
+    foreach iterm $registers {
+      lappend eco_strays [list $iterm $net [eco_root $net]]
+    }
+  }
+}
+set eco_moved 0
+foreach stray $eco_strays {
+  lassign $stray iterm old_net root
+  lassign [[$iterm getInst] getLocation] x y
+  lassign [[eco_driver $old_net] getLocation] old_x old_y
+  if {abs($old_x - $x) + abs($old_y - $y) <= 15 * [$block getDbUnitsPerMicron]} continue
+  set best ""
+  foreach leaf $eco_leaves {
+    lassign $leaf net driver leaf_root
+    if {$leaf_root ne $root} continue
+    lassign [$driver getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} continue
+  $iterm disconnect
+  $iterm connect $best
+  incr eco_moved
+  puts [format "ECO clock sink %s moved from %s to leaf %s, driver %.1f um away" \
+    [[$iterm getInst] getName] [$old_net getName] [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+puts "ECO $eco_moved registers moved off branch nets"
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
@@ -87,8 +174,10 @@ check_placement -verbose
 write_db $::env(OUT_DIR)/5_3_eco.odb
 
 # TIMING AFTER
+source [file dirname [info script]]/via_rc.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(OUT_DIR)/5_3_eco.spef
+read_spef $::env(OUT_DIR)/5_3_eco.spef
 puts "ECO after"
 report_worst_slack -max
 report_worst_slack -min

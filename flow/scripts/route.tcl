@@ -63,10 +63,16 @@ switch $stage {
 write_db $::env(OUT_DIR)/$output.odb
 
 # TIMING
-estimate_parasitics [expr {$stage eq "global" ? "-global_routing" : "-placement"}]
+# After detailed routing the reports are timed with the extracted SPEF, read
+# back, since extraction does not annotate the timer (the reports of
+# top-route-2 and earlier came from placement estimates).
 if {$stage eq "detail"} {
+  source [file dirname [info script]]/via_rc.tcl
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $::env(OUT_DIR)/5_2_route.spef
+  read_spef $::env(OUT_DIR)/5_2_route.spef
+} else {
+  estimate_parasitics -global_routing
 }
 report_tns
 report_wns

@@ -4,9 +4,12 @@ read_db $::env(OUT_DIR)/4_cts.odb
 set block [ord::get_db_block]
 
 # TRUNK RULE
-# Nets of the tree that feed only buffers and hardened blocks take a
-# double-width, double-spacing rule on the layers that carry them.
-create_ndr -name trunk -width $::env(TRUNK_NDR) -spacing $::env(TRUNK_NDR)
+# Nets of the tree that feed only buffers and hardened blocks take a rule of
+# their own on the layers that carry them: double spacing at the minimum
+# width. The kit's rule deck wants a via exactly as wide as the M6 or M7 wire
+# that it lands on (V5.M6.AUX.2, V6.M7.AUX.2), and its vias have the minimum
+# width, so a double-width wire there breaks the deck at every via.
+create_ndr -name trunk -width $::env(TRUNK_NDR_WIDTH) -spacing $::env(TRUNK_NDR_SPACING)
 set trunk_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue

@@ -57,7 +57,7 @@ puts "CTS $moved leaf buffers moved"
 estimate_parasitics -placement
 
 set fh [open $::env(SLICE_LATENCY_FILE)]
-set slice_latency [string trim [read $fh]]
+set slice_latency [lindex [string trim [read $fh]] 0]
 close $fh
 
 proc clock_arrival {pin} {

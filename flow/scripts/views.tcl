@@ -4,7 +4,18 @@ read_db $::env(OUT_DIR)/final.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The kit has one set of extraction rules, so every corner's SPEF is the same.
+# Extraction does not annotate the timer: the SPEF is written and read back,
+# and the view and latency below are timed with it. Written without the read,
+# the views of slice-route-3 and earlier were timed without wires (a mean
+# clock latency of 169.8 ps at SS for 222.2 with them).
+source [file dirname [info script]]/via_rc.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).spef
+read_spef $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).spef
+report_parasitic_annotation
 
 # TIMING VIEW
 # One corner a session: with several loaded, every view gets the slow
@@ -14,14 +25,11 @@ report_clock_skew
 write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
   $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).lib
 
-# PARASITICS
-# The kit has one set of extraction rules, so every corner's SPEF is the same.
-write_spef $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).spef
-
 # CLOCK LATENCY
-# The mean late arrival of the rising clk edge at the registers' clock pins,
-# counted from the clk pin. The top's tree delays its own registers to this
-# latency beyond the slices' clk pins.
+# The mean, earliest and latest late arrival of the rising clk edge at the
+# registers' clock pins, counted from the clk pin. The top's tree delays its
+# own registers to the mean beyond the slices' clk pins, and the ECO trims
+# that delay against the earliest and latest.
 set total 0.0
 set count 0
 set low ""
@@ -41,7 +49,7 @@ if {$count == 0} {
   error "no register clock pins on clk"
 }
 set latency [open $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).latency w]
-puts $latency [format "%.1f" [expr {$total / $count}]]
+puts $latency [format "%.1f %.1f %.1f" [expr {$total / $count}] $low $high]
 close $latency
 puts [format "VIEWS clock latency at %s: mean %.1f ps, %.1f to %.1f ps over %d registers" \
   $::env(CORNER) [expr {$total / $count}] $low $high $count]
