@@ -153,9 +153,9 @@ $(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
 # The last setup, hold and slew misses are repaired on the routed database,
 # with both corners loaded and the route stage's extracted parasitics, and
 # the whole design is routed again from the updated guides.
-$(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts)))
+$(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts) $(rga_slice_eco)))
 $(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
-	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) \
+	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_eco) \
 	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^ECO' $@.log | tail -12
 
@@ -270,9 +270,9 @@ $(TOP)/5_2_route.odb: $(TOP)/drt.sha256
 
 # At the top, the ECO also balances the trunk and the top's delay chain again
 # on the routed parasitics (trunk_trim.tcl).
-$(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/trunk_trim.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
+$(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/trunk_trim.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco)))
 $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) \
+	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) \
 	  TRUNK_TRIM=$(SCRIPTS)/trunk_trim.tcl SLICE_LATENCY_FILE=$(SLICE)/rga_slice_SS.latency \
 	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^(ECO|TRIM)' $@.log | tail -16

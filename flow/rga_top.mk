@@ -101,3 +101,10 @@ rga_top_cts := \
 rga_top_route := \
   LAYER_ADJUSTMENT=0.25 \
   M2_ADJUSTMENT=0.4
+
+# ECO
+# Setup and hold margins of the ECO's repair, which is followed by a detailed
+# route of every net (eco.tcl).
+rga_top_eco := \
+  ECO_SETUP_MARGIN=30 \
+  ECO_HOLD_MARGIN=20
