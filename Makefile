@@ -373,8 +373,16 @@ targets: $(SLICE)/final.odb $(TOP)/final.odb checks/targets.tcl
 
 OWN_CHECKS := targets scan-flush-slice scan-flush-top reset-x flat-timing clock-ir
 
+# The slice's sign-off runs beside the top's flow, which needs only the
+# slice's views; the top's sign-off waits for both.
 signoff:
-	$(MAKE) -k --no-print-directory signoff-slice signoff-top $(OWN_CHECKS)
+	@status=0; \
+	$(MAKE) --no-print-directory final-slice || status=1; \
+	$(MAKE) --no-print-directory signoff-slice & slice=$$!; \
+	$(MAKE) --no-print-directory final-top || status=1; \
+	wait $$slice || status=1; \
+	$(MAKE) -k --no-print-directory signoff-top $(OWN_CHECKS) || status=1; \
+	exit $$status
 
 # POWER AND IR MAPS
 # Pictures of the virus power density and the static drop from each level's

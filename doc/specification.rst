@@ -340,9 +340,11 @@ top's trunk runs east below the spine on a route of its own, enters the spine at
 channel west of the middle slice column and branches east and west to the slices'
 ``clk`` pins, which sit at the middle of each spine-facing edge. The longest route,
 to the east column, is about 0.7 mm (270 um east, 170 um north and 240 um along the
-spine). The trunk uses a double-width, double-spacing rule on M6 and M7 and SLVT
-buffers, placed in a band reserved for them in the spine, clear of the spine's
-registers.
+spine). The trunk runs on M6 and M7 with a double-spacing rule and SLVT buffers,
+placed in a band reserved for them in the spine, clear of the spine's registers.
+The plan's double width is not used: the kit's rule deck wants every via on M6
+and M7 exactly as wide as the wire it lands on (V5.M6.AUX.2, V6.M7.AUX.2), and
+the kit's vias have the minimum width.
 
 .. list-table::
    :header-rows: 1
@@ -372,7 +374,12 @@ the column's two ``clk`` pins. After the tree of the top's registers is built,
 the inner buffers of the nearer columns are made smaller until the pins arrive
 together, and the top's registers, which hang on a tap at the spine junction,
 are delayed by buffers to the slices' pins plus the slice's mean clock latency
-at SS (``flow/scripts/trunk_balance.tcl``). The band is held by soft placement
+at SS (``flow/scripts/trunk_balance.tcl``). The ECO stage balances both again on
+the routed parasitics (``flow/scripts/trunk_trim.tcl``): the branches by the size
+of their inner buffers, a far cluster of the top's registers by feeding its
+repair buffers one tree level higher, and the delay chain by the narrowest
+spread of clock arrivals over both levels' registers, with no arrival beyond
+590 ps where it can. The band is held by soft placement
 blockages along the spine's centre line and around each trunk buffer; the
 buffers sit on the top's ordinary followpins and straps, with no straps of
 their own.

@@ -104,7 +104,8 @@ rga_top_route := \
 
 # ECO
 # Setup and hold margins of the ECO's repair, which is followed by a detailed
-# route of every net (eco.tcl).
+# route of every net (eco.tcl). A hold margin of 20 ps found 4,698 of the
+# slice's endpoints below it and ran out of buffers (RSZ-0060).
 rga_top_eco := \
   ECO_SETUP_MARGIN=30 \
-  ECO_HOLD_MARGIN=20
+  ECO_HOLD_MARGIN=12

@@ -126,8 +126,8 @@ puts "ECO $eco_moved registers moved off branch nets"
 repair_design
 # The margins are wider than the earlier stages': every wire is routed again
 # below, and on the slice that cost up to 26 ps of setup and 12 ps of hold
-# against the repaired figures (+11.0 to -15.7 ps, +10.0 to -2.6 ps; run
-# record slice-route-4).
+# against the repaired figures (+11.0 to -15.7 ps, +10.0 to -2.6 ps, with
+# margins of 10 ps; run record slice-route-4).
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent 10
