@@ -32,7 +32,7 @@ remove_fillers
 set placed {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} {
-    lappend placed $inst
+    dict set placed [$inst getName] [[$inst getMaster] getName]
   }
 }
 global_route -start_incremental
@@ -132,17 +132,36 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent 10
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
-foreach inst $placed {
+# A cell that repair resized stays free as well: locked, one grown buffer
+# kept its overlap with a new neighbour, and the legality check failed after
+# the route (slice, with the ECO margins of slice-route-4).
+set locked {}
+dict for {name master} $placed {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $master} continue
   if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+puts "ECO [llength $locked] cells locked, [expr {[dict size $placed] - [llength $locked]}] resized or removed"
 detailed_placement
-foreach inst $placed {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+# Should the locked cells still leave an overlap, every cell is legalized
+# again; the incremental global route follows the moved cells, and every
+# net is routed again below.
+# The check judges legality alone, without the placer's padding.
+set_placement_padding -global -left 0 -right 0
+if {[catch {check_placement -verbose} message]} {
+  puts "ECO legalizing with every cell free: $message"
+  set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
+  detailed_placement
+  set_placement_padding -global -left 0 -right 0
+  check_placement -verbose
+}
+set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 global_route -end_incremental -allow_congestion
 
 # REROUTE
