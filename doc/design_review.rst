@@ -105,7 +105,11 @@ gives what the named run showed at the commit recorded in the run table.
        of the middle column and its longest route is about 0.7 mm.
      - ``make flat-timing`` (top-route-1: insertion 751.0 ps and skew 233.1 ps at SS,
        failing; top-route-2, with the trunk built with the floorplan: insertion
-       578.2 ps at SS passes, skew 118.0 ps at SS fails and 85.9 ps at FF passes)
+       578.2 ps at SS passes, skew 118.0 ps at SS fails and 85.9 ps at FF passes).
+       As built, the rule is double spacing at minimum width on M6 and M7: the
+       kit's deck wants each via as wide as the M6 or M7 wire it lands on
+       (V5.M6.AUX.2, V6.M7.AUX.2). In top-route-2 the router had put the trunk on
+       M4 and M5, outside the rule; the clock layers are now M6 and M7.
    * - R14
      - The top took the whole clock-cell IR allowance, leaving none to the slices.
      - serious
@@ -113,7 +117,8 @@ gives what the named run showed at the commit recorded in the run table.
      - ``ir`` at both levels and ``make clock-ir`` (slice 0.578%, top 2.95% on VDD and
        11.75% on VSS, worst clock cell 50.67 mV; all failing, in slice-route-2 and
        top-route-1; slice 0.373%, top 2.26%, worst clock cell 36.06 mV, still
-       failing, in slice-route-3 and top-route-2)
+       failing, in slice-route-3 and top-route-2; slice 0.348% with M6 at 2.7 um,
+       failing, in slice-route-4)
    * - R15
      - Alternating VDD and VSS on one 50 um grid roughly doubles the top's drop.
      - serious

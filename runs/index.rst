@@ -120,6 +120,16 @@ estimate.
      - 0
      - 0
      - 42,352 cells, 58%
+   * - `slice-route-4 <slice_route_4.rst>`_
+     - 5aaecda
+     - rga_slice
+     - ECO, GDS, full signoff (FAIL: setup; IR open)
+     - -8.4 (signoff -8.4)
+     - -14.8
+     - -0.4 (signoff +1.8 at FF)
+     - 0
+     - 0
+     - 43,055 cells
    * - `top-route-2 <top_route_2.rst>`_
      - f65809d
      - rga_top

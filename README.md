@@ -11,37 +11,40 @@ window banks and four grid banks, 48 macros in all.
 
 ![routed slice](runs/slice_routed.png)
 
-The routed grid slice (run slice-route-3): grid banks against the far edge,
+The routed grid slice (run slice-route-4): grid banks against the far edge,
 window banks by the beat input registers, cells and fill in light blue.
 
 The block is not signed off. Both levels are routed to GDS and have had a full
-`signoff run`: the slice (slice-route-3) is OPEN on two items, IR drop and one
-clock pin's slew; the top's (top-route-2) reads FAIL on setup (-18.2 ps), FF
-hold (-9.2 ps) and two clock pins' slew, whose pending rows were written after
-the run, with IR, data slew and the slice's verdict open.
+`signoff run`. The slice's latest (slice-route-4, built with `make signoff`
+from a clean checkout) reads OPEN: it misses setup by 8.4 ps on three
+endpoints and IR drop (0.348%), both listed as pending. The top's latest full run
+(top-route-2) reads FAIL on setup (-18.2 ps), FF hold (-9.2 ps) and two clock
+pins' slew, with IR, data slew and the slice's verdict open; it was built on
+slice views that had been timed without wires (see below), and the top built
+on the new slice was still in detailed routing when this was written.
 `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup +1.1 ps in signoff; top: -18.2 ps on one endpoint in signoff, with the slices' views; flat -69.4 ps (top `beat_data` registers to slice 5) | slice-route-3, top-route-2 |
-| hold at FF | 0 | slice: +9.2 ps in signoff; top: -9.2 ps on three endpoints in signoff; flat -6.0 ps | slice-route-3, top-route-2 |
+| core clock at SS | 1,000 ps | slice: setup -8.4 ps on 3 endpoints in signoff (slice-route-4); top: -18.2 ps on one endpoint in signoff, with the slices' views; flat -69.4 ps (top `beat_data` registers to slice 5) | slice-route-4, top-route-2 |
+| hold at FF | 0 | slice: +1.8 ps in signoff (slice-route-4); top: -9.2 ps on three endpoints in signoff; flat -6.0 ps | slice-route-4, top-route-2 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 42,352, top 29,498, 283,610 in all (fill and taps aside) | slice-route-3, top-route-2 |
+| cells | about 240,000 in all | slice 43,055, top 29,498, 287,828 in all (fill and taps aside) | slice-route-4, top-route-2 |
 | SLVT share | at most 32% | slice 11.2%, top 2.6%, 10.3% of all cells | `make targets`, top-route-2 |
 | slice utilization | 54% at RTL freeze | 57.4% routed (`make targets`) | slice-route-3 |
 | top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-2 |
 | insertion delay, skew | 600 ps, 100 ps flat | insertion 578.2 ps at SS (passes); skew 118.0 ps at SS (fails), 85.9 ps at FF | `make flat-timing`, top-route-2 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.368% VDD, 0.373% VSS; top 2.20% VDD, 2.26% VSS at the slices' centre nodes (both fail) | slice-route-3, top-route-2 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.348% VDD, 0.323% VSS (slice-route-4); top 2.20% VDD, 2.26% VSS at the slices' centre nodes (both fail) | slice-route-4, top-route-2 |
 | IR at clock cells, summed | 1.6% | 36.06 mV (5.2%) at a slice's macro clock buffer, 31.19 mV of it from the top (fails) | `make clock-ir`, top-route-2 |
-| virus power | | slice 70.6 mW (52.5 mW of it the SRAMs' estimate); top 438.4 mW in all | slice-route-3, top-route-2 |
+| virus power | | slice 70.7 mW (52.5 mW of it the SRAMs' estimate); top 438.4 mW in all | slice-route-4, top-route-2 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-3) every run also passes on the synthesized and the final netlist
+(slice-route-4) every run also passes on the synthesized and the final netlist
 from three random starts and from all ones, memory BIST through the TAP among
 them. At the slice level coverage is 99.8% of lines and 99.6% of branches, and the
 benches catch 26 of 30 mutants and 15 of 20 in control logic; the top's run
@@ -108,21 +111,27 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
 - Flat timing fails on setup (-69.4 ps, the top's `beat_data` registers to the
-  far column's slice), FF hold (-6.0 ps) and SS skew (118.0 ps); insertion now
-  passes (run record top-route-2). The trunk's balance is computed at the
-  clock tree stage from estimated wires: routed, the slices' registers arrive
-  about 51 ps after the top's on average (533.9 against 482.8 ps at SS).
-- The slice's drop (0.37%) peaks at the window banks, which connect to the grid
-  only through the M5 straps that cross their M4 rails; one slice clock pin
-  hangs straight on a branch of the tree (run record slice-route-3).
+  far column's slice), FF hold (-6.0 ps) and SS skew (118.0 ps); insertion
+  passes (run record top-route-2). Causes found since: the slice's timing views
+  and clock latency had been written without wires, the trunk was routed on M4
+  and M5, and a far cluster of 16 top registers hung 86 ps late. The flow now
+  reads extracted parasitics back, routes the trunk on M6 and M7, and balances
+  trunk, delay chain and late leaves again in the ECO on routed parasitics
+  (`flow/scripts/trunk_trim.tcl`; tried on top-route-2's routed database, it
+  brought the spread of clock arrivals over both levels from 108.2 to 60.4 ps
+  in the flow's own timing). No top has been routed and signed off with it yet.
+- The slice misses setup by 8.4 ps: its ECO repairs to a 30 ps margin and the
+  reroute of every net then costs up to 38 ps (run record slice-route-4); one
+  ECO round does not converge.
+- The slice's drop (0.348%) peaks at the row ends above the window banks,
+  beside the SRAMs' clock twin buffers; the cause there was not traced.
 - The trunk's band is held by soft placement blockages and its buffers have no
   straps of their own (hard blockages take the rows away, and the legality
   check then finds the taps and the trunk outside any row).
-- The route stage's own extraction and the ECO's reading of that stage's SPEF
-  disagree at the top (no setup miss against -103.1 ps); the cause was not
-  traced (run record top-route-2).
-- `make signoff` has been run stage by stage, not in one go from a clean
-  checkout.
+- `make signoff` was run from a clean checkout for slice-route-4, restarted
+  three times at the slice's ECO after fixes, each time reusing the finished
+  stages; the top built by that run had not reached sign-off when this was
+  written.
 - No lockup latches were added. Each chain stays inside one level's tree, and
   shift-mode hold is repaired by the flow and checked by `signoff` at every corner.
 - The bench checks one readout beat a cycle only on readouts with no updates
