@@ -110,6 +110,8 @@ gives what the named run showed at the commit recorded in the run table.
        kit's deck wants each via as wide as the M6 or M7 wire it lands on
        (V5.M6.AUX.2, V6.M7.AUX.2). In top-route-2 the router had put the trunk on
        M4 and M5, outside the rule; the clock layers are now M6 and M7.
+       top-route-3, with the ECO's trunk trim: insertion 566.7 ps, skew 56.0 ps
+       at SS and 68.0 ps at FF, passing.
    * - R14
      - The top took the whole clock-cell IR allowance, leaving none to the slices.
      - serious

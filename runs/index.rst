@@ -143,3 +143,13 @@ estimate.
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.
+   * - `top-route-3 <top_route_3.rst>`_
+     - 5aaecda
+     - rga_top
+     - ECO, GDS, partial signoff
+     - -43.3 (flat -22.3)
+     - -1,613
+     - +9.5 (flat +1.8 at FF)
+     - 0
+     - not run
+     - 29,325 cells

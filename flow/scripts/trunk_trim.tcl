@@ -242,7 +242,8 @@ proc trim_add {} {
   [$buffer findITerm Y] connect $output
   $buffer setLocation $x [expr {$y + round(3.0 * $trim_dbu)}]
   $buffer setPlacementStatus PLACED
-  $buffer setDoNotTouch 1
+  # Left free of dont_touch, so that the ECO's global_connect joins its
+  # supplies: in top-route-3 two such buffers kept none.
 }
 proc trim_remove {} {
   global tap

@@ -20,8 +20,11 @@ from a clean checkout) reads OPEN: it misses setup by 8.4 ps on three
 endpoints and IR drop (0.348%), both listed as pending. The top's latest full run
 (top-route-2) reads FAIL on setup (-18.2 ps), FF hold (-9.2 ps) and two clock
 pins' slew, with IR, data slew and the slice's verdict open; it was built on
-slice views that had been timed without wires (see below), and the top built
-on the new slice was still in detailed routing when this was written.
+slice views that had been timed without wires. The top built on the new slice
+(top-route-3) had only a partial sign-off: flat skew now passes (56.0 ps at
+SS, was 118.0), flat FF hold passes, flat setup is -22.3 ps, output setup
+-27.2 ps; its IR could not be measured, since two clock delay buffers that
+the ECO added have no supply connection (fixed in the flow, not yet run).
 `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
@@ -35,7 +38,7 @@ on the new slice was still in detailed routing when this was written.
 | SLVT share | at most 32% | slice 11.2%, top 2.6%, 10.3% of all cells | `make targets`, top-route-2 |
 | slice utilization | 54% at RTL freeze | 57.4% routed (`make targets`) | slice-route-3 |
 | top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-2 |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 578.2 ps at SS (passes); skew 118.0 ps at SS (fails), 85.9 ps at FF | `make flat-timing`, top-route-2 |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 566.7 ps at SS; skew 56.0 ps at SS, 68.0 ps at FF (all pass) | `make flat-timing`, top-route-3 |
 | IR drop at virus power | 1.3% top, 0.3% slice | slice 0.348% VDD, 0.323% VSS (slice-route-4); top 2.20% VDD, 2.26% VSS at the slices' centre nodes (both fail) | slice-route-4, top-route-2 |
 | IR at clock cells, summed | 1.6% | 36.06 mV (5.2%) at a slice's macro clock buffer, 31.19 mV of it from the top (fails) | `make clock-ir`, top-route-2 |
 | virus power | | slice 70.7 mW (52.5 mW of it the SRAMs' estimate); top 438.4 mW in all | slice-route-4, top-route-2 |
@@ -119,7 +122,8 @@ Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond thos
   trunk, delay chain and late leaves again in the ECO on routed parasitics
   (`flow/scripts/trunk_trim.tcl`; tried on top-route-2's routed database, it
   brought the spread of clock arrivals over both levels from 108.2 to 60.4 ps
-  in the flow's own timing). No top has been routed and signed off with it yet.
+  in the flow's own timing). On top-route-3 it left flat skew at 56.0 ps and
+  FF hold at +1.8 ps (both pass) and flat setup at -22.3 ps (fails).
 - The slice misses setup by 8.4 ps: its ECO repairs to a 30 ps margin and the
   reroute of every net then costs up to 38 ps (run record slice-route-4); one
   ECO round does not converge.
