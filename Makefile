@@ -151,19 +151,26 @@ $(SLICE)/5_2_route.odb: $(SLICE)/drt.sha256
 
 # ECO
 # The last setup, hold and slew misses are repaired on the routed database,
-# with both corners loaded and the route stage's extracted parasitics, and
-# the whole design is routed again from the updated guides.
+# with both corners loaded and the previous stage's extracted parasitics, and
+# the nets that a round changed are routed again. The second round starts
+# from the first one's routed and extracted result.
 $(eval $(call stamp,$(SLICE)/eco.sha256,$(SLICE)/5_2_route.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts) $(rga_slice_eco)))
 $(SLICE)/5_3_eco.odb: $(SLICE)/eco.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_eco) \
-	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	  ECO_IN=5_2_route ECO_OUT=5_3_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	@grep -E -A2 '^ECO' $@.log | tail -12
+
+$(eval $(call stamp,$(SLICE)/eco2.sha256,$(SLICE)/5_3_eco.odb $(SLICE_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_cts) $(rga_slice_eco)))
+$(SLICE)/5_4_eco.odb: $(SLICE)/eco2.sha256
+	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(FAST) $(rga_slice_place) $(rga_slice_cts) $(rga_slice_eco) \
+	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^ECO' $@.log | tail -12
 
 # SLICE VIEWS
 # The abstract and netlists come from the routed database, then one timing
 # view a corner, each in a session of its own and without the SDC's driving
 # cell.
-$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(SLICE)/finish.sha256,$(SLICE)/5_4_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(SLICE)/final.odb: $(SLICE)/finish.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
@@ -189,7 +196,7 @@ $(SLICE)/routed.png: $(SLICE)/final.odb $(SCRIPTS)/image.py
 cts-slice: $(SLICE)/4_cts.odb
 grt-slice: $(SLICE)/5_1_grt.odb
 route-slice: $(SLICE)/5_2_route.odb
-eco-slice: $(SLICE)/5_3_eco.odb
+eco-slice: $(SLICE)/5_4_eco.odb
 final-slice: $(SLICE)/final.gds $(SLICE_VIEWS) $(SLICE)/routed.png
 abstract-slice: $(SLICE_VIEWS)
 
@@ -268,16 +275,22 @@ $(TOP)/5_2_route.odb: $(TOP)/drt.sha256
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
-# At the top, the ECO also balances the trunk and the top's delay chain again
-# on the routed parasitics (trunk_trim.tcl).
+# At the top, the first ECO round also balances the trunk and the top's
+# delay chain again on the routed parasitics (trunk_trim.tcl).
 $(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/trunk_trim.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco)))
 $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) \
 	  TRUNK_TRIM=$(SCRIPTS)/trunk_trim.tcl SLICE_LATENCY_FILE=$(SLICE)/rga_slice_SS.latency \
-	  $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	  ECO_IN=5_2_route ECO_OUT=5_3_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^(ECO|TRIM)' $@.log | tail -16
 
-$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_3_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(TOP)/eco2.sha256,$(TOP)/5_3_eco.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco)))
+$(TOP)/5_4_eco.odb: $(TOP)/eco2.sha256
+	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) \
+	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	@grep -E -A2 '^ECO' $@.log | tail -12
+
+$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_4_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
@@ -331,7 +344,7 @@ place-top: $(TOP)/3_4_dpl.odb
 cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
-eco-top: $(TOP)/5_3_eco.odb
+eco-top: $(TOP)/5_4_eco.odb
 final-top: $(TOP)/final.gds $(TOP)/routed.png
 
 # CONTINUOUS INTEGRATION

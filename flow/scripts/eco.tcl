@@ -1,6 +1,10 @@
 source [file dirname [info script]]/libraries.tcl
 
-read_db $::env(OUT_DIR)/5_2_route.odb
+# One round reads the routed database ECO_IN and writes ECO_OUT, both named
+# without the extension in OUT_DIR; the first round starts from the route.
+set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "5_2_route"}]
+set eco_out [expr {[info exists ::env(ECO_OUT)] ? $::env(ECO_OUT) : "5_3_eco"}]
+read_db $::env(OUT_DIR)/$eco_in.odb
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
@@ -18,8 +22,24 @@ set block [ord::get_db_block]
 # nets. The routed parasitics come from the SPEF that the route stage wrote
 # in a session of its own; the kit has one set of extraction rules, so it
 # serves both corners.
-read_spef $::env(OUT_DIR)/5_2_route.spef
-puts "ECO before"
+read_spef $::env(OUT_DIR)/$eco_in.spef
+# Nets that repair changes lose their routed parasitics and are estimated
+# from their placement; the others keep the routed ones. With no source set,
+# repair_design left the nets it changed unannotated (EST-0027, wire load
+# models), and the top read +30.7 ps after repair and -43.3 ps once routed
+# again (run record top-route-3). repair_timing would switch a routed design
+# to estimates from global routes, which stopped repair_design with RSZ-0074
+# on a net whose guides missed a pin; design_is_routed reads 0 around it.
+est::set_parasitics_src placement
+proc eco_repair_timing {args} {
+  rename ::design_is_routed ::eco_design_is_routed
+  proc ::design_is_routed {} { return 0 }
+  set failed [catch {repair_timing {*}$args} message]
+  rename ::design_is_routed {}
+  rename ::eco_design_is_routed ::design_is_routed
+  if {$failed} { error $message }
+}
+puts "ECO before $eco_in"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -35,6 +55,22 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [[$inst getMaster] getName]
   }
 }
+# Each cell's master, place and connections, to find afterwards the nets
+# that the round changed.
+proc eco_signature {block} {
+  set signature {}
+  foreach inst [$block getInsts] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend pins [[$iterm getMTerm] getName] [$net getName]
+    }
+    dict set signature [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+  }
+  return $signature
+}
+set eco_before [eco_signature $block]
 global_route -start_incremental
 # At the top, the clock trunk's branches and the delay of the top's own
 # registers are balanced again on the routed parasitics (trunk_trim.tcl).
@@ -128,8 +164,8 @@ repair_design
 # below, and on the slice that cost up to 26 ps of setup and 12 ps of hold
 # against the repaired figures (+11.0 to -15.7 ps, +10.0 to -2.6 ps, with
 # margins of 10 ps; run record slice-route-4).
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+eco_repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent 10
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 # A cell that repair resized stays free as well: locked, one grown buffer
@@ -165,24 +201,53 @@ set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 global_route -end_incremental -allow_congestion
 
 # REROUTE
-# Every signal net loses its detailed wires and keeps its global-route
-# guides, which the incremental global route brought up to date for the
-# changed nets. Rerouting only the changed nets left broken nets and a crash
-# in the router (run record slice-route-2); a whole detailed route from the
-# guides costs about as much as the first.
+# Only the nets that the round changed lose their detailed wires: those of
+# new and removed cells, of resized or moved cells and of reconnected pins.
+# The others keep their routes and their parasitics. Rerouting every net
+# moved setup by up to 38 ps against the repaired figures (run record
+# slice-route-4). Should the router fail on the changed nets, every signal
+# net is routed again from its guides.
+set eco_after [eco_signature $block]
+set changed {}
+dict for {name record} $eco_before {
+  if {![dict exists $eco_after $name] || [dict get $eco_after $name] ne $record} {
+    foreach {pin net} [lindex $record 3] { dict set changed $net 1 }
+  }
+}
+dict for {name record} $eco_after {
+  if {![dict exists $eco_before $name] || [dict get $eco_before $name] ne $record} {
+    foreach {pin net} [lindex $record 3] { dict set changed $net 1 }
+  }
+}
 set cleared 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
+foreach name [dict keys $changed] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
     incr cleared
   }
 }
-puts "ECO $cleared signal wires cleared"
-detailed_route -output_drc $::env(OUT_DIR)/5_3_eco.drc.rpt \
-  -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
-if {![design_is_routed]} {
-  error "unrouted nets remain"
+puts "ECO [dict size $changed] nets changed, $cleared signal wires cleared"
+proc eco_route {} {
+  detailed_route -output_drc $::env(OUT_DIR)/$::eco_out.drc.rpt \
+    -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
+}
+if {[catch eco_route message] || ![design_is_routed]} {
+  puts "ECO incremental route failed ($message); every signal net is routed again"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  puts "ECO $cleared signal wires cleared"
+  eco_route
+  if {![design_is_routed]} {
+    error "unrouted nets remain"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -194,19 +259,19 @@ check_placement -verbose
 
 # The database is written ahead of extraction, which drops the router's
 # patches.
-write_db $::env(OUT_DIR)/5_3_eco.odb
+write_db $::env(OUT_DIR)/$eco_out.odb
 
 # TIMING AFTER
 source [file dirname [info script]]/via_rc.tcl
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OUT_DIR)/5_3_eco.spef
-read_spef $::env(OUT_DIR)/5_3_eco.spef
-puts "ECO after"
+write_spef $::env(OUT_DIR)/$eco_out.spef
+read_spef $::env(OUT_DIR)/$eco_out.spef
+puts "ECO after $eco_out"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -format full_clock_expanded \
-  > $::env(OUT_DIR)/5_3_eco.setup.rpt
-report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/5_3_eco.hold.rpt
+  > $::env(OUT_DIR)/$eco_out.setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $::env(OUT_DIR)/$eco_out.hold.rpt
 report_design_area

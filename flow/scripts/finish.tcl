@@ -1,6 +1,6 @@
 source [file dirname [info script]]/libraries.tcl
 
-read_db $::env(OUT_DIR)/5_3_eco.odb
+read_db $::env(OUT_DIR)/5_4_eco.odb
 
 # FINAL VIEWS
 write_db $::env(OUT_DIR)/final.odb
