@@ -104,8 +104,13 @@ rga_top_route := \
 
 # ECO
 # Setup and hold margins of the ECO's repair, which is followed by a detailed
-# route of every net (eco.tcl). A hold margin of 20 ps found 4,698 of the
-# slice's endpoints below it and ran out of buffers (RSZ-0060).
+# route of the changed nets (eco.tcl). A hold margin of 20 ps found 4,698 of
+# the slice's endpoints below it and ran out of buffers (RSZ-0060). The skew
+# buffer is the one cell that eco.tcl puts ahead of a register's clock pin
+# where repair leaves setup under its margin; one BUFx2 timed 14 to 16 ps at
+# SS on the slice's routed database.
 rga_top_eco := \
   ECO_SETUP_MARGIN=30 \
-  ECO_HOLD_MARGIN=12
+  ECO_HOLD_MARGIN=12 \
+  ECO_SKEW_BUFFER=BUFx2_ASAP7_75t_SL \
+  ECO_SKEW_DELAY=15

@@ -165,6 +165,53 @@ repair_design
 # against the repaired figures (+11.0 to -15.7 ps, +10.0 to -2.6 ps, with
 # margins of 10 ps; run record slice-route-4).
 eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+# USEFUL SKEW
+# An endpoint that repair leaves under the setup margin gets a clock buffer
+# in front of its register's clock pin, if the paths that the register
+# launches and the hold check at its data input can give up the buffer's
+# delay (ECO_SKEW_DELAY, as timed at SS) with the margins kept. The slice's worst paths were 28 levels of SLVT logic
+# captured 35 ps before their launch (run record slice-route-4).
+set eco_skewed 0
+if {[info exists ::env(ECO_SKEW_BUFFER)]} {
+  set skew_delay $::env(ECO_SKEW_DELAY)
+  set ends {}
+  set skew_done {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 200 \
+      -slack_max $::env(ECO_SETUP_MARGIN) -sort_by_slack] {
+    lappend ends [list [get_full_name [get_property $path_end endpoint]] [get_property $path_end slack]]
+  }
+  foreach end $ends {
+    lassign $end pin_name slack
+    if {![regexp {^(.*)/(D|SI)$} $pin_name -> inst_name] || [dict exists $skew_done $inst_name]} continue
+    dict set skew_done $inst_name 1
+    set clock_pin [get_pins -quiet $inst_name/CLK]
+    set output_pin [get_pins -quiet $inst_name/QN]
+    if {$clock_pin eq "" || $output_pin eq ""} continue
+    set launch [get_property $output_pin slack_max]
+    # Hold at the scan input is repaired below on the scan path, which
+    # costs no functional setup; the data input's hold must stand as it is.
+    set data_pin [get_pins -quiet $inst_name/D]
+    if {$data_pin eq ""} continue
+    set hold [get_property $data_pin slack_min]
+    if {$launch - $skew_delay < $::env(ECO_SETUP_MARGIN) || $hold - $skew_delay < $::env(ECO_HOLD_MARGIN)} {
+      puts [format "ECO skew %s slack %.1f kept: launch slack %.1f, hold slack %.1f" $inst_name $slack $launch $hold]
+      continue
+    }
+    set inst [sta::sta_to_db_inst [get_cells $inst_name]]
+    lassign [$inst getLocation] x y
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell $::env(ECO_SKEW_BUFFER) -load_pins $clock_pin \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_skew_${eco_out}_$eco_skewed -net_name eco_skew_net_${eco_out}_$eco_skewed
+    set net [$block findNet eco_skew_net_${eco_out}_$eco_skewed]
+    if {$net ne "NULL"} { $net setSigType CLOCK }
+    puts [format "ECO skew %s slack %.1f to %.1f: clock buffer added, launch slack %.1f, hold slack %.1f" \
+      $inst_name $slack [get_property [get_pins $pin_name] slack_max] $launch $hold]
+    incr eco_skewed
+  }
+  puts "ECO $eco_skewed registers given clock delay"
+  report_worst_slack -max
+}
 eco_repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent 10
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
