@@ -108,9 +108,11 @@ rga_top_route := \
 # the slice's endpoints below it and ran out of buffers (RSZ-0060). The skew
 # buffer is the one cell that eco.tcl puts ahead of a register's clock pin
 # where repair leaves setup under its margin; one BUFx2 timed 14 to 16 ps at
-# SS on the slice's routed database.
+# SS on the slice's routed database. The slew buffer goes halfway along a
+# routed net whose far loads are over the slew limit.
 rga_top_eco := \
   ECO_SETUP_MARGIN=30 \
   ECO_HOLD_MARGIN=12 \
   ECO_SKEW_BUFFER=BUFx2_ASAP7_75t_SL \
-  ECO_SKEW_DELAY=15
+  ECO_SKEW_DELAY=15 \
+  ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L

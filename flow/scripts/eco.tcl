@@ -160,6 +160,89 @@ foreach stray $eco_strays {
 }
 puts "ECO $eco_moved registers moved off branch nets"
 repair_design
+# LONG WIRES
+# repair_design judged slew at the drivers from its own wire estimate, and
+# left routed nets whose far loads read 372 to 433 ps against 320 (top-route-3
+# and the first ECO round at the top: a 100 um bus branch from a BUFx6f, a
+# 160 um span between two repair buffers). Each such net gets one buffer
+# halfway between its driver and the loads over the limit, which it then
+# drives; a driver over the limit itself gets the buffer beside it.
+proc eco_slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+# A pin's place is the centre of its shapes: a slice's pins lie far from the
+# slice's origin.
+proc eco_pin_xy {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+if {[info exists ::env(ECO_SLEW_BUFFER)]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  set drivers {}
+  foreach name [eco_slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    set net_name [get_full_name $net]
+    if {[get_property $pin direction] eq "output"} {
+      dict set drivers $net_name 1
+    } else {
+      dict lappend far $net_name $pin
+    }
+  }
+  set slew_buffers 0
+  dict for {net_name loads} $far {
+    if {[dict exists $drivers $net_name]} continue
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} continue
+    lassign [eco_pin_xy $driver] x0 y0
+    set sx 0.0
+    set sy 0.0
+    foreach load $loads {
+      lassign [eco_pin_xy $load] x y
+      set sx [expr {$sx + $x}]
+      set sy [expr {$sy + $y}]
+    }
+    set n [llength $loads]
+    set x [expr {($x0 + $sx / $n) / 2.0 / $dbu}]
+    set y [expr {($y0 + $sy / $n) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net_name] -load_pins $loads \
+      -location [list $x $y] -buffer_name eco_slew_${eco_out}_$slew_buffers -net_name eco_slew_net_${eco_out}_$slew_buffers
+    puts [format "ECO slew %s: buffer at (%.1f, %.1f) drives %d loads" $net_name $x $y $n]
+    incr slew_buffers
+  }
+  dict for {net_name flag} $drivers {
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == output"] {
+      set driver $candidate
+    }
+    if {$driver eq ""} continue
+    set loads [get_pins -quiet -of_objects [get_nets $net_name] -filter "direction == input"]
+    if {[llength $loads] == 0} continue
+    lassign [eco_pin_xy $driver] x y
+    insert_buffer -buffer_cell $::env(ECO_SLEW_BUFFER) -net [get_nets $net_name] -load_pins $loads \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name eco_slew_${eco_out}_$slew_buffers -net_name eco_slew_net_${eco_out}_$slew_buffers
+    puts [format "ECO slew %s: buffer beside its driver drives %d loads" $net_name [llength $loads]]
+    incr slew_buffers
+  }
+  puts "ECO $slew_buffers slew buffers added"
+  report_check_types -max_slew -violators
+}
 # The margins are wider than the earlier stages': every wire is routed again
 # below, and on the slice that cost up to 26 ps of setup and 12 ps of hold
 # against the repaired figures (+11.0 to -15.7 ps, +10.0 to -2.6 ps, with
