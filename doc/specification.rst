@@ -384,6 +384,13 @@ blockages along the spine's centre line and around each trunk buffer; the
 buffers sit on the top's ordinary followpins and straps, with no straps of
 their own.
 
+At both levels the ECO stage may put one clock buffer (``eco_skew_*``, a BUFx2)
+ahead of a register's clock pin where timing repair leaves a setup endpoint
+under its 30 ps margin, and only where the paths that register launches keep
+that margin and its data input keeps the 12 ps hold margin after the buffer's
+delay (about 15 ps at SS). These buffers are part of the clock tree: they count
+in the insertion delay and skew that the flat timing check measures.
+
 Floorplan
 ---------
 

@@ -363,8 +363,52 @@ proc eco_route {} {
   detailed_route -output_drc $::env(OUT_DIR)/$::eco_out.drc.rpt \
     -droute_end_iter 64 -drc_report_iter_step 10 -verbose 1
 }
-if {[catch eco_route message] || ![design_is_routed]} {
-  puts "ECO incremental route failed ($message); every signal net is routed again"
+# The router can stop on a pin it finds no access to (DRT-1231), beside nets
+# that keep their wires: the slice's second round stopped so, and its full
+# reroute then lost 12.7 ps against the repaired figures. The nets of every
+# cell within 3 um of that pin's cell lose their wires too, and the route runs
+# again, three times at most, before every signal net is routed again.
+proc eco_clear_around {inst_name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { return 0 }
+  set reach [expr {3 * [$block getDbUnitsPerMicron]}]
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set cleared 0
+  foreach other [$block getInsts] {
+    set obox [$other getBBox]
+    if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
+}
+set routed 0
+for {set attempt 1} {$attempt <= 3 && !$routed} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch eco_route message]
+  set log [utl::teeStringEnd]
+  if {!$failed && [design_is_routed]} {
+    set routed 1
+  } elseif {[regexp {DRT-1231\] Pin (\S+)/[^/\s]+ does not have access point} $log -> inst_name]} {
+    puts "ECO route attempt $attempt stopped at $inst_name: [eco_clear_around $inst_name] more signal wires cleared"
+  } else {
+    puts "ECO route attempt $attempt failed: $message"
+    break
+  }
+}
+if {!$routed} {
+  puts "ECO incremental route failed; every signal net is routed again"
   set cleared 0
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
