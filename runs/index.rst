@@ -140,9 +140,6 @@ estimate.
      - 0
      - 0
      - 29,498 cells, 67% with the slices
-
-The virus power estimate against the IR split is in
-`power-estimate-1 <power_estimate_1.rst>`_.
    * - `top-route-3 <top_route_3.rst>`_
      - 5aaecda
      - rga_top
@@ -153,3 +150,36 @@ The virus power estimate against the IR split is in
      - 0
      - not run
      - 29,325 cells
+   * - `slice-route-5 <slice_route_5.rst>`_
+     - db5f7f7
+     - rga_slice
+     - two ECO rounds on slice-route-4's route, GDS; no signoff
+     - -10.8
+     - -19.3
+     - +8.5
+     - 0
+     - not run
+     - 43,179 cells
+   * - `slice-route-6 <slice_route_6.rst>`_
+     - 47ae3ad
+     - rga_slice
+     - two ECO rounds on slice-route-4's route, GDS, full signoff (OPEN: setup, IR)
+     - -4.2 (signoff -8.1)
+     - -8.1
+     - +9.1 (signoff +11.7)
+     - 0
+     - 0
+     - 43,179 cells
+   * - `top-route-4 <top_route_4.rst>`_
+     - 3029ca6, ef0fe69
+     - rga_top
+     - two ECO rounds on top-route-3's route, GDS, full signoff
+     - +3.8 (signoff +3.8; flat -33.5)
+     - 0
+     - +8.9 (flat +1.8 at FF)
+     - 0
+     - 0
+     - 29,386 cells
+
+The virus power estimate against the IR split is in
+`power-estimate-1 <power_estimate_1.rst>`_.

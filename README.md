@@ -11,47 +11,46 @@ window banks and four grid banks, 48 macros in all.
 
 ![routed slice](runs/slice_routed.png)
 
-The routed grid slice (run slice-route-4): grid banks against the far edge,
+The routed grid slice (run slice-route-6): grid banks against the far edge,
 window banks by the beat input registers, cells and fill in light blue.
 
 The block is not signed off. Both levels are routed to GDS and have had a full
-`signoff run`. The slice's latest (slice-route-4, built with `make signoff`
-from a clean checkout) reads OPEN: it misses setup by 8.4 ps on three
-endpoints and IR drop (0.348%), both listed as pending. The top's latest full run
-(top-route-2) reads FAIL on setup (-18.2 ps), FF hold (-9.2 ps) and two clock
-pins' slew, with IR, data slew and the slice's verdict open; it was built on
-slice views that had been timed without wires. The top built on the new slice
-(top-route-3) had only a partial sign-off: flat skew now passes (56.0 ps at
-SS, was 118.0), flat FF hold passes, flat setup is -22.3 ps, output setup
--27.2 ps; its IR could not be measured, since two clock delay buffers that
-the ECO added have no supply connection (fixed in the flow, not yet run).
+`signoff run`. The top (top-route-4, on slice-route-4's views) meets setup
+(+3.8 ps), hold, slew, clocks and now IR drop (1.295% against 1.3%) in
+`signoff`; it stays open only on `levels`, because the slice's run is OPEN.
+The slice's latest (slice-route-6) reads OPEN on setup (-8.1 ps on three
+beat-bus input endpoints) and IR drop (0.348%). Our own checks still fail
+flat setup across the hierarchy (-33.5 ps, the beat bus into slice 5) and the
+summed IR at clock cells (21.97 mV against 11.2 mV). The top was built on
+slice-route-4, not on slice-route-6: `make` at the current commit would build
+the top again on slice-route-6's views, which has not been run.
 `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup -8.4 ps on 3 endpoints in signoff (slice-route-4); top: -18.2 ps on one endpoint in signoff, with the slices' views; flat -69.4 ps (top `beat_data` registers to slice 5) | slice-route-4, top-route-2 |
-| hold at FF | 0 | slice: +1.8 ps in signoff (slice-route-4); top: -9.2 ps on three endpoints in signoff; flat -6.0 ps | slice-route-4, top-route-2 |
+| core clock at SS | 1,000 ps | slice: setup -8.1 ps on 3 endpoints in signoff (slice-route-6); top: +3.8 ps in signoff with the slices' views; flat -33.5 ps (top `beat_data` registers to slice 5) | slice-route-6, top-route-4 |
+| hold at FF | 0 | slice: +11.7 ps in signoff (slice-route-6); top: +8.9 ps in signoff; flat +1.8 ps | slice-route-6, top-route-4 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 43,055, top 29,498, 287,828 in all (fill and taps aside) | slice-route-4, top-route-2 |
-| SLVT share | at most 32% | slice 11.2%, top 2.6%, 10.3% of all cells | `make targets`, top-route-2 |
-| slice utilization | 54% at RTL freeze | 57.4% routed (`make targets`) | slice-route-3 |
-| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-2 |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 566.7 ps at SS; skew 56.0 ps at SS, 68.0 ps at FF (all pass) | `make flat-timing`, top-route-3 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.348% VDD, 0.323% VSS (slice-route-4); top 2.20% VDD, 2.26% VSS at the slices' centre nodes (both fail) | slice-route-4, top-route-2 |
-| IR at clock cells, summed | 1.6% | 36.06 mV (5.2%) at a slice's macro clock buffer, 31.19 mV of it from the top (fails) | `make clock-ir`, top-route-2 |
-| virus power | | slice 70.7 mW (52.5 mW of it the SRAMs' estimate); top 438.4 mW in all | slice-route-4, top-route-2 |
+| cells | about 240,000 in all | slice 43,179 (slice-route-6), top 29,386 (top-route-4); 287,716 in all on slice-route-4 (fill and taps aside) | `make targets`, top-route-4 |
+| SLVT share | at most 32% | slice 11.1% (slice-route-4), 11.6% (slice-route-6); top 4.0%; 10.4% of all cells | `make targets`, top-route-4 |
+| slice utilization | 54% at RTL freeze | 57.7% routed (`make targets`) | slice-route-4 |
+| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-4 |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 567.6 ps at SS; skew 55.8 ps at SS, 68.5 ps at FF (all pass) | `make flat-timing`, top-route-4 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.348% VDD, 0.323% VSS (fail; slice-route-4 and -6); top 1.295% (pass) | slice-route-6, top-route-4 |
+| IR at clock cells, summed | 1.6% | 21.97 mV (3.1%) at a slice's macro clock buffer, 17.27 mV of it from the top (fails) | `make clock-ir`, top-route-4 |
+| virus power | | slice 70.8 mW (slice-route-6; 52.5 mW of it the SRAMs' estimate); top 439.9 mW in all | slice-route-6, top-route-4 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-4) every run also passes on the synthesized and the final netlist
-from three random starts and from all ones, memory BIST through the TAP among
-them. At the slice level coverage is 99.8% of lines and 99.6% of branches, and the
-benches catch 26 of 30 mutants and 15 of 20 in control logic; the top's run
-(top-route-2) passes the same bars and its gate-level runs. The model's 35 tests
+(slice-route-6) and the top's (top-route-4) every run also passes on the
+synthesized and the final netlist from three random starts and from all ones,
+memory BIST through the TAP among them. At the slice level coverage is 99.8% of lines and 99.6% of branches, and the
+benches catch 26 of 30 mutants and 15 of 20 in control logic (slice-route-4);
+the top's run (top-route-4) passes the same bars and its gate-level runs. The model's 35 tests
 pass.
 
 ## RTL freeze
@@ -113,29 +112,35 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
-- Flat timing fails on setup (-69.4 ps, the top's `beat_data` registers to the
-  far column's slice), FF hold (-6.0 ps) and SS skew (118.0 ps); insertion
-  passes (run record top-route-2). Causes found since: the slice's timing views
-  and clock latency had been written without wires, the trunk was routed on M4
-  and M5, and a far cluster of 16 top registers hung 86 ps late. The flow now
-  reads extracted parasitics back, routes the trunk on M6 and M7, and balances
-  trunk, delay chain and late leaves again in the ECO on routed parasitics
-  (`flow/scripts/trunk_trim.tcl`; tried on top-route-2's routed database, it
-  brought the spread of clock arrivals over both levels from 108.2 to 60.4 ps
-  in the flow's own timing). On top-route-3 it left flat skew at 56.0 ps and
-  FF hold at +1.8 ps (both pass) and flat setup at -22.3 ps (fails).
-- The slice misses setup by 8.4 ps: its ECO repairs to a 30 ps margin and the
-  reroute of every net then costs up to 38 ps (run record slice-route-4); one
-  ECO round does not converge.
+- Flat timing fails on setup (-33.5 ps): the top's `beat_data` registers to
+  the far column's slice, through the slice's input paths, which carry hold
+  buffers from the slice's clock-tree stage. Insertion, skew and FF hold pass
+  (run record top-route-4). The top's own signoff, which times the slices from
+  their views, passes setup.
+- The slice misses setup by 8.1 ps on the same beat-bus input paths. The ECO
+  now times the nets it changes (they had no parasitics), routes only those
+  nets again, gives late-captured registers a clock buffer (useful skew) and
+  runs two rounds; the slice went from -8.4 ps (slice-route-4) to -8.1 ps, the
+  top from -27.2 ps on its outputs to a pass (runs slice-route-5, slice-route-6,
+  top-route-4). The flow's figure and signoff's still differ by 4 ps at the
+  slice.
 - The slice's drop (0.348%) peaks at the row ends above the window banks,
-  beside the SRAMs' clock twin buffers; the cause there was not traced.
+  where macro current and cell current share the M5 straps between M6
+  crossings 5.4 um apart (largest via currents 0.45 mA, run record
+  slice-route-6). A denser M6 over the banks needs a new floorplan of both
+  levels; it was not made. The summed drop at the slices' SRAM clock buffers
+  (21.97 mV) is mostly the top's (17.27 mV), although the top passes its own
+  1.3%.
+- Records name the commits that built them: top-route-4's two ECO rounds ran
+  at 3029ca6 and ef0fe69 on top-route-3's routed database, and slice-route-6
+  at 47ae3ad on slice-route-4's. `make signoff` from a clean checkout of the
+  current commit was not run in one piece this session. The slice's stages up
+  to the route are unchanged since slice-route-4 (their stamps matched), and
+  its ECO is slice-route-6's; the top would be built again from its
+  floorplan on slice-route-6's views, which has not been run.
 - The trunk's band is held by soft placement blockages and its buffers have no
   straps of their own (hard blockages take the rows away, and the legality
   check then finds the taps and the trunk outside any row).
-- `make signoff` was run from a clean checkout for slice-route-4, restarted
-  three times at the slice's ECO after fixes, each time reusing the finished
-  stages; the top built by that run had not reached sign-off when this was
-  written.
 - No lockup latches were added. Each chain stays inside one level's tree, and
   shift-mode hold is repaired by the flow and checked by `signoff` at every corner.
 - The bench checks one readout beat a cycle only on readouts with no updates
