@@ -55,6 +55,12 @@ New in the ECO since top-route-3:
      - 6 slew buffers, 10 cells resized, 2 buffers, 28 hold buffers;
        2,119 nets changed, 0 router violations, no slew misses
 
+The first round's session ended with an error after its last report
+(``invalid command name "ets,"``): ``eco.tcl`` had been edited while it ran,
+and OpenROAD read on into the new file's tail. Its database, SPEF and reports
+had been written before that, and its log shows every step of the script of
+3029ca6. Runs have since been started from clones that are not edited.
+
 Each round took 63 to 64 minutes, 59 of them in the detailed router; routing only
 the changed nets saved little time at the top against a full reroute (65
 minutes in an earlier build). Final: 29,386 cells, 4,423.5 um^2, SLVT 4.0%.
