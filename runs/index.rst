@@ -173,7 +173,7 @@ estimate.
    * - `top-route-4 <top_route_4.rst>`_
      - 3029ca6, ef0fe69
      - rga_top
-     - two ECO rounds on top-route-3's route, GDS, full signoff
+     - two ECO rounds on top-route-3's route, GDS, full signoff (OPEN: levels)
      - +3.8 (signoff +3.8; flat -33.5)
      - 0
      - +8.9 (flat +1.8 at FF)

@@ -72,8 +72,9 @@ tool's sampling), LVS, equiv, gatesim (24 of 24), crossings, routing, grid,
 coverage and mutants. IR drop now passes: 1.295% (9.06 mV) against 1.3%, with
 the bumps as sources (top-route-2: 2.20%). That run read FAIL, since the pending
 row for the top's IR no longer had a miss under it; the row was removed and
-the run repeated with ``--record`` (below). ``levels`` stays open: the slice's
-own run is OPEN.
+the run repeated in full with ``--record`` (seven jobs, 80 minutes): SIGNOFF
+OPEN, 28 checks pass, open only on ``levels``, since the slice's own run
+(slice-route-4's recorded run) is OPEN. Figures in runs/signoff.csv.
 
 Own checks (``make targets scan-flush-slice scan-flush-top reset-x flat-timing
 clock-ir`` on this database and slice-route-4):

@@ -17,7 +17,7 @@ window banks by the beat input registers, cells and fill in light blue.
 The block is not signed off. Both levels are routed to GDS and have had a full
 `signoff run`. The top (top-route-4, on slice-route-4's views) meets setup
 (+3.8 ps), hold, slew, clocks and now IR drop (1.295% against 1.3%) in
-`signoff`; it stays open only on `levels`, because the slice's run is OPEN.
+`signoff` (SIGNOFF OPEN, recorded); it stays open only on `levels`, because the slice's run is OPEN.
 The slice's latest (slice-route-6) reads OPEN on setup (-8.1 ps on three
 beat-bus input endpoints) and IR drop (0.348%). Our own checks still fail
 flat setup across the hierarchy (-33.5 ps, the beat bus into slice 5) and the
