@@ -24,6 +24,9 @@ OPENROAD := openroad -no_init -exit
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 4
+# --record writes a sign-off run's figures to runs/signoff.csv (make signoff
+# SIGNOFF_FLAGS=--record for a run that is kept).
+SIGNOFF_FLAGS ?=
 
 
 .PHONY: cts-slice grt-slice route-slice eco-slice eco-top final-slice place-top cts-top grt-top route-top final-top
@@ -375,10 +378,10 @@ clean-flow:
 # the top's levels check reads its run. The project's own checks follow.
 # Each part runs even when an earlier one fails, and make reports the failure.
 signoff-slice: $(SLICE)/final.gds $(SLICE_VIEWS)
-	signoff run signoff/rga_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/rga_slice
+	signoff run signoff/rga_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rga_slice
 
 signoff-top: $(TOP)/final.gds bumps-check
-	signoff run signoff/rga_top.toml -j $(SIGNOFF_JOBS) --out build/signoff/rga_top
+	signoff run signoff/rga_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rga_top
 
 targets: $(SLICE)/final.odb $(TOP)/final.odb checks/targets.tcl
 	env SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb UTILIZATION=54 UTILIZATION_TOLERANCE=8 \
