@@ -143,31 +143,37 @@ foreach cell [get_cells -hierarchical *] {
 }
 
 # DROP AT EACH SLICE COPY
-# The top's drop at a slice copy is taken at its worst supply pin.
+# The top's drop at a slice copy is taken at its worst supply pin, for each
+# supply net on its own.
 set copy_drops [dict create]
 foreach slice $slices {
   set missing {}
-  set copy 0.0
   foreach net {VDD VSS} {
     if {![dict exists $drops top $net $slice]} {
       lappend missing $net
       continue
     }
-    set copy [expr {$copy + [dict get $drops top $net $slice]}]
+    dict set copy_drops $slice $net [dict get $drops top $net $slice]
   }
   if {[llength $missing]} {
     result 0 "$slice has no $missing pins in the top's voltages"
+    dict unset copy_drops $slice
     continue
   }
-  dict set copy_drops $slice $copy
-  puts [format "  %s: %.2f mV from the top" $slice [expr {1000 * $copy}]]
+  puts [format "  %s: %.2f mV on VDD and %.2f mV on VSS from the top" $slice \
+    [expr {1000 * [dict get $copy_drops $slice VDD]}] [expr {1000 * [dict get $copy_drops $slice VSS]}]]
 }
 
 # DROP AT EACH CLOCK CELL
+# The limit holds on each supply net, as signoff's ir_drop_pct does (static
+# drop on each supply net): the VDD drop of the cell's own level plus the
+# top's VDD drop at its slice copy, and the same for the rise on VSS. The
+# sum of both nets is written to the table and the log, and is not judged.
 set table [open $report_dir/clock_cells.csv w]
-puts $table "cell,master,level_drop_mv,top_drop_mv,total_mv"
+puts $table "cell,master,net,level_drop_mv,top_drop_mv,total_mv"
 set missing {}
-set worst {0 {} {} 0 0}
+set worst [dict create VDD {0 {} {} 0 0} VSS {0 {} {} 0 0}]
+set worst_both {0 {}}
 set counts [dict create top 0 slice 0 gates 0]
 foreach entry $clock_cells {
   lassign $entry name master gate
@@ -177,25 +183,31 @@ foreach entry $clock_cells {
       continue
     }
     set level slice
-    set above [dict get $copy_drops $slice]
   } else {
     set local $name
     set level top
-    set above 0.0
   }
   if {![dict exists $drops $level VDD $local] || ![dict exists $drops $level VSS $local]} {
     lappend missing $name
     continue
   }
-  set own [expr {[dict get $drops $level VDD $local] + [dict get $drops $level VSS $local]}]
-  set total [expr {$own + $above}]
   dict incr counts $level
   if {$gate} {
     dict incr counts gates
   }
-  puts $table [format "%s,%s,%.3f,%.3f,%.3f" $name $master [expr {1000 * $own}] [expr {1000 * $above}] [expr {1000 * $total}]]
-  if {$total > [lindex $worst 0]} {
-    set worst [list $total $name $master $own $above]
+  set both 0.0
+  foreach net {VDD VSS} {
+    set own [dict get $drops $level $net $local]
+    set above [expr {$level eq "slice" ? [dict get $copy_drops $slice $net] : 0.0}]
+    set total [expr {$own + $above}]
+    set both [expr {$both + $total}]
+    puts $table [format "%s,%s,%s,%.3f,%.3f,%.3f" $name $master $net [expr {1000 * $own}] [expr {1000 * $above}] [expr {1000 * $total}]]
+    if {$total > [lindex [dict get $worst $net] 0]} {
+      dict set worst $net [list $total $name $master $own $above]
+    }
+  }
+  if {$both > [lindex $worst_both 0]} {
+    set worst_both [list $both $name]
   }
 }
 close $table
@@ -204,9 +216,13 @@ result [expr {[dict get $counts slice] > 0 && [dict get $counts top] > 0 && [dic
   [format "clock cells: %d in the top, %d in the slices, %d clock gates among them" \
     [dict get $counts top] [dict get $counts slice] [dict get $counts gates]]
 result [expr {[llength $missing] == 0}] "[llength $missing] clock cells without voltages [lrange $missing 0 4]"
-lassign $worst total name master own above
-result [expr {1000 * $total <= $limit_mv}] \
-  [format "worst clock cell %s (%s): %.2f mV, %.2f mV in its level and %.2f mV from the top, limit %s mV" \
-    $name $master [expr {1000 * $total}] [expr {1000 * $own}] [expr {1000 * $above}] $limit_mv]
+foreach net {VDD VSS} {
+  lassign [dict get $worst $net] total name master own above
+  result [expr {$name ne {} && 1000 * $total <= $limit_mv}] \
+    [format "worst clock cell on %s %s (%s): %.2f mV, %.2f mV in its level and %.2f mV from the top, limit %s mV" \
+      $net $name $master [expr {1000 * $total}] [expr {1000 * $own}] [expr {1000 * $above}] $limit_mv]
+}
+lassign $worst_both both name
+puts [format "  not judged: VDD drop and VSS rise together, worst %.2f mV at %s" [expr {1000 * $both}] $name]
 
 finish

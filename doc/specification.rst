@@ -458,4 +458,6 @@ Budgets
 
 The IR split follows from the specification's 3% of 0.7 V at 1.25 times virus
 power, which is 2.4% at virus power, and 2% at clock cells, which is 1.6%. Clock
-cells lie everywhere, so each level's share must hold at every clock cell.
+cells lie everywhere, so each level's share must hold at every clock cell. Like
+the specification's limits, each figure is the static drop on one supply net:
+the drop on VDD and the rise on VSS are judged each on its own.

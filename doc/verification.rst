@@ -99,8 +99,9 @@ exits non-zero on a failure, on a missing file and on an input it cannot read.
        every register (600 ps) and skew (100 ps)
      - a missing SPEF, a SPEF with nets left out, a broken link, lowered limits
    * - ``clock-ir``
-     - static drop at every clock buffer and clock gate, the slice's own drop plus the
-       top's drop at that copy's supply pins, against 1.6% (11.2 mV)
+     - static drop at every clock buffer and clock gate on each supply net, the
+       slice's own drop plus the top's drop at that copy's worst pin of the same
+       net, against 1.6% (11.2 mV); the sum of both nets is printed and not judged
      - a changed CSV header, a missing voltage file, a lowered limit
    * - ``targets``
      - SLVT share of each level and of the whole (32%), slice utilization (54%

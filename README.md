@@ -21,7 +21,7 @@ The block is not signed off. Both levels are routed to GDS and have had a full
 The slice's latest (slice-route-6) reads OPEN on setup (-8.1 ps on three
 beat-bus input endpoints) and IR drop (0.348%). Our own checks still fail
 flat setup across the hierarchy (-33.5 ps, the beat bus into slice 5) and the
-summed IR at clock cells (21.97 mV against 11.2 mV). The top was built on
+IR at clock cells summed over the levels (11.50 mV on VDD against 11.2 mV). The top was built on
 slice-route-4, not on slice-route-6: `make` at the current commit would build
 the top again on slice-route-6's views, which has not been run.
 `signoff/pending` lists every miss with its figure.
@@ -39,7 +39,7 @@ the top again on slice-route-6's views, which has not been run.
 | top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-4 |
 | insertion delay, skew | 600 ps, 100 ps flat | insertion 567.6 ps at SS; skew 55.8 ps at SS, 68.5 ps at FF (all pass) | `make flat-timing`, top-route-4 |
 | IR drop at virus power | 1.3% top, 0.3% slice | slice 0.348% VDD, 0.323% VSS (fail; slice-route-4 and -6); top 1.295% (pass) | slice-route-6, top-route-4 |
-| IR at clock cells, summed | 1.6% | 21.97 mV (3.1%) at a slice's macro clock buffer, 17.27 mV of it from the top (fails) | `make clock-ir`, top-route-4 |
+| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 11.50 mV (1.64%) at a slice's macro clock buffer, 9.06 mV of it from the top (fails); VSS 10.48 mV (passes) | `make clock-ir`, top-route-4 |
 | virus power | | slice 70.8 mW (slice-route-6; 52.5 mW of it the SRAMs' estimate); top 439.9 mW in all | slice-route-6, top-route-4 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
