@@ -178,12 +178,14 @@ $(SLICE)/final.odb: $(SLICE)/finish.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
 
-$(SLICE)/final.gds: $(SLICE)/final.odb $(SCRIPTS)/gds.sh
+$(eval $(call stamp,$(SLICE)/gds.sha256,$(SLICE)/final.odb $(SCRIPTS)/gds.sh,$(CELL_GDS)))
+$(SLICE)/final.gds: $(SLICE)/gds.sha256
 	env DESIGN=rga_slice $(SCRIPTS)/gds.sh $(SLICE) $(CELL_GDS) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 $(SLICE)/rga_slice.lef: $(SLICE)/final.odb
 
-$(SLICE)/rga_slice_%.lib: $(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl
+$(eval $(call stamp,$(SLICE)/views.sha256,$(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS),))
+$(SLICE)/rga_slice_%.lib: $(SLICE)/views.sha256
 	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* \
 	  LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
 
@@ -192,7 +194,8 @@ $(SLICE)/rga_slice_SS.latency: $(SLICE)/rga_slice_SS.lib
 
 SLICE_VIEWS := $(SLICE)/rga_slice.lef $(SLICE)/rga_slice_SS.lib $(SLICE)/rga_slice_TT.lib $(SLICE)/rga_slice_FF.lib
 
-$(SLICE)/routed.png: $(SLICE)/final.odb $(SCRIPTS)/image.py
+$(eval $(call stamp,$(SLICE)/image.sha256,$(SLICE)/final.odb $(SCRIPTS)/image.py,))
+$(SLICE)/routed.png: $(SLICE)/image.sha256
 	klayout -b -r $(SCRIPTS)/image.py -rd def_file=$(SLICE)/final.def -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
 	  -rd size=600 -rd image=$@
 
@@ -298,11 +301,13 @@ $(TOP)/final.odb: $(TOP)/finish.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
 
-$(TOP)/final.gds: $(TOP)/final.odb $(SLICE)/final.gds $(SCRIPTS)/gds.sh
+$(eval $(call stamp,$(TOP)/gds.sha256,$(TOP)/final.odb $(SLICE)/final.gds $(SCRIPTS)/gds.sh,$(CELL_GDS)))
+$(TOP)/final.gds: $(TOP)/gds.sha256
 	env DESIGN=rga_top BLOCK_LEFS=$(SLICE)/rga_slice.lef $(SCRIPTS)/gds.sh $(TOP) $(CELL_GDS) $(SLICE)/final.gds > $@.log 2>&1 \
 	  || { tail -20 $@.log; exit 1; }
 
-$(TOP)/routed.png: $(TOP)/final.odb $(SCRIPTS)/image.py
+$(eval $(call stamp,$(TOP)/image.sha256,$(TOP)/final.odb $(SLICE)/rga_slice.lef $(SCRIPTS)/image.py,))
+$(TOP)/routed.png: $(TOP)/image.sha256
 	klayout -b -r $(SCRIPTS)/image.py -rd def_file=$(TOP)/final.def \
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS) $(SLICE)/rga_slice.lef" -rd size=900 -rd image=$@
 
@@ -323,7 +328,8 @@ bumps-top: $(TOP)/bumps.toml
 bumps-check: $(TOP)/bumps.toml
 	cmp $< signoff/rga_top_bumps.toml
 
-$(TOP)/rga_top_%.lib: $(TOP)/final.odb $(TOP_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl
+$(eval $(call stamp,$(TOP)/views.sha256,$(TOP)/final.odb $(TOP_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SLICE)/rga_slice.lef $(SLICE)/rga_slice_SS.lib $(SLICE)/rga_slice_TT.lib $(SLICE)/rga_slice_FF.lib $(SETTINGS),))
+$(TOP)/rga_top_%.lib: $(TOP)/views.sha256
 	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TIMING_VIEW=1 CORNER=$* BLOCK_LEFS=$(SLICE)/rga_slice.lef \
 	  BLOCK_LIBS=$(SLICE)/rga_slice_$*.lib LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
 
