@@ -28,7 +28,7 @@ rga_slice_floorplan := \
   PIN_CORNER_KEEP=3 \
   PIN_MIN_DISTANCE=0.096 \
   TAP_DISTANCE=25 \
-  PDN_M5_PITCH=2.7 \
+  PDN_M5_PITCH=1.35 \
   PDN_M6_PITCH=2.7
 
 # PLACEMENT

@@ -14,6 +14,20 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach cell $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$cell]
 }
+
+# HOLD CELLS
+# Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
+# platform's dont-use list bars with every *xp* cell. One of them gives the
+# delay of two or three BUFx2 on a short-path input, for less setup on the
+# same path at SS (slice-route-6: three BUFx2 hold buffers on the beat-bus
+# inputs cost 180 ps at SS, and those inputs missed setup by 8.1 ps).
+proc repair_hold {args} {
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
+  set failed [catch {eco_repair_timing -hold {*}$args} message]
+  set_dont_use $hold_cells
+  if {$failed} { error $message }
+}
 set block [ord::get_db_block]
 
 # TIMING AS ROUTED
@@ -295,7 +309,7 @@ if {[info exists ::env(ECO_SKEW_BUFFER)]} {
   puts "ECO $eco_skewed registers given clock delay"
   report_worst_slack -max
 }
-eco_repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+repair_hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent 10
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 # A cell that repair resized stays free as well: locked, one grown buffer

@@ -174,6 +174,12 @@ tapcell -distance $::env(TAP_DISTANCE) \
 # Followpins on M1 and M2, M5 and M6 straps over the whole core, and the
 # macros' M4 rails joined to the M5 straps that cross them. Power pins are the
 # M6 straps, which the top joins from M7.
+# The slice's worst drop was on cells at the row ends beside the window banks'
+# halos, fed along the 18 nm followpins (about 70 and 46 ohm/um on M1 and M2)
+# from the nearest M5 strap. With the M5 pitch halved to 1.35 um, a scratch
+# drop analysis of slice-route-6 with signoff's instance powers read 1.04 mV
+# for 2.36 mV; wider M5 straps (0.216 um) read 2.00 mV and M6 at 1.35 um
+# 2.29 mV.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect

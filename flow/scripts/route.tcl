@@ -17,6 +17,20 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach cell $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$cell]
 }
+
+# HOLD CELLS
+# Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
+# platform's dont-use list bars with every *xp* cell. One of them gives the
+# delay of two or three BUFx2 on a short-path input, for less setup on the
+# same path at SS (slice-route-6: three BUFx2 hold buffers on the beat-bus
+# inputs cost 180 ps at SS, and those inputs missed setup by 8.1 ps).
+proc repair_hold {args} {
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
+  set failed [catch {repair_timing -hold {*}$args} message]
+  set_dont_use $hold_cells
+  if {$failed} { error $message }
+}
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 
 switch $stage {
@@ -36,7 +50,7 @@ switch $stage {
     report_worst_slack -min
     repair_design
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
-    repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+    repair_hold -hold_margin $::env(HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
       -max_buffer_percent 20
     global_route -start_incremental
     detailed_placement
