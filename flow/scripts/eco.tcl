@@ -261,7 +261,15 @@ if {[info exists ::env(ECO_SLEW_BUFFER)]} {
 # below, and on the slice that cost up to 26 ps of setup and 12 ps of hold
 # against the repaired figures (+11.0 to -15.7 ps, +10.0 to -2.6 ps, with
 # margins of 10 ps; run record slice-route-4).
+# The kit's hold buffers (HB*xp67) stay as they are in setup repair: a swap of
+# one for a buffer moved its pins off the global route that the incremental
+# router keeps, and repair stopped with GRT-0703 (slice, first round with
+# hold cells).
+set eco_hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67*"]
+set_dont_touch $eco_hold_cells
 eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+unset_dont_touch $eco_hold_cells
+puts "ECO [llength $eco_hold_cells] hold cells kept through setup repair"
 # USEFUL SKEW
 # An endpoint that repair leaves under the setup margin gets a clock buffer
 # in front of its register's clock pin, if the paths that the register
