@@ -391,6 +391,11 @@ that margin and its data input keeps the 12 ps hold margin after the buffer's
 delay (about 15 ps at SS). These buffers are part of the clock tree: they count
 in the insertion delay and skew that the flat timing check measures.
 
+Hold repair at every stage may use the kit's hold buffers (HB1xp67 to HB4xp67),
+which the platform's dont-use list otherwise bars. One of them gives the delay
+of two or three BUFx2 on a short path. The ECO keeps them as they are during
+its setup repair.
+
 Floorplan
 ---------
 
@@ -420,6 +425,10 @@ onto two logic channels of about 33 um that hold the log-average word buffers. T
 near band of about 54 um holds the input registers, the four window banks around
 the gather within 30 um of the beat input register, and the polar unit. Slices
 route on M1 to M6, with power pins on M6.
+
+The slice's grid has M1 and M2 followpins, vertical M5 straps at a 1.35 um
+pitch that also cross the macros' M4 rails, and horizontal M6 straps at 2.7 um,
+which are the slice's power pins.
 
 The die follows from the placed slice, 147.96 um square. Across, the west strip,
 three slices, two 10 um channels and a 5 um edge channel come to 120 + 3 x 147.96 +
