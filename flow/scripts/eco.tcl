@@ -14,6 +14,20 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach cell $::env(DONT_USE_CELLS) {
   set_dont_use [get_lib_cells */$cell]
 }
+
+# HOLD CELLS
+# Hold repair may use the kit's hold buffers HB1xp67 to HB4xp67, which the
+# platform's dont-use list bars with every *xp* cell. One of them gives the
+# delay of two or three BUFx2 on a short-path input, for less setup on the
+# same path at SS (slice-route-6: three BUFx2 hold buffers on the beat-bus
+# inputs cost 180 ps at SS, and those inputs missed setup by 8.1 ps).
+proc repair_hold {args} {
+  set hold_cells [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  unset_dont_use $hold_cells
+  set failed [catch {eco_repair_timing -hold {*}$args} message]
+  set_dont_use $hold_cells
+  if {$failed} { error $message }
+}
 set block [ord::get_db_block]
 
 # TIMING AS ROUTED
@@ -247,7 +261,15 @@ if {[info exists ::env(ECO_SLEW_BUFFER)]} {
 # below, and on the slice that cost up to 26 ps of setup and 12 ps of hold
 # against the repaired figures (+11.0 to -15.7 ps, +10.0 to -2.6 ps, with
 # margins of 10 ps; run record slice-route-4).
+# The kit's hold buffers (HB*xp67) stay as they are in setup repair: a swap of
+# one for a buffer moved its pins off the global route that the incremental
+# router keeps, and repair stopped with GRT-0703 (slice, first round with
+# hold cells).
+set eco_hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67*"]
+set_dont_touch $eco_hold_cells
 eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+unset_dont_touch $eco_hold_cells
+puts "ECO [llength $eco_hold_cells] hold cells kept through setup repair"
 # USEFUL SKEW
 # An endpoint that repair leaves under the setup margin gets a clock buffer
 # in front of its register's clock pin, if the paths that the register
@@ -295,7 +317,7 @@ if {[info exists ::env(ECO_SKEW_BUFFER)]} {
   puts "ECO $eco_skewed registers given clock delay"
   report_worst_slack -max
 }
-eco_repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+repair_hold -hold_margin $::env(ECO_HOLD_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
   -max_buffer_percent 10
 set_placement_padding -global -left $::env(CELL_PAD) -right $::env(CELL_PAD)
 # A cell that repair resized stays free as well: locked, one grown buffer
