@@ -115,12 +115,15 @@ gives what the named run showed at the commit recorded in the run table.
    * - R14
      - The top took the whole clock-cell IR allowance, leaving none to the slices.
      - serious
-     - 1.3% top and 0.3% slice; a script sums both levels at every clock cell.
+     - 1.3% top and 0.3% slice; a script sums both levels at every clock cell,
+       on each supply net.
      - ``ir`` at both levels and ``make clock-ir`` (slice 0.578%, top 2.95% on VDD and
        11.75% on VSS, worst clock cell 50.67 mV; all failing, in slice-route-2 and
        top-route-1; slice 0.373%, top 2.26%, worst clock cell 36.06 mV, still
        failing, in slice-route-3 and top-route-2; slice 0.348% with M6 at 2.7 um,
-       failing, in slice-route-4)
+       failing, in slice-route-4; top 1.295%, passing, in top-route-4, worst
+       clock cell 11.50 mV on VDD, failing; slice 0.16% and 0.20% with M5 at
+       1.35 um, passing, in slice-route-7, with no top built on it yet)
    * - R15
      - Alternating VDD and VSS on one 50 um grid roughly doubles the top's drop.
      - serious

@@ -180,6 +180,28 @@ estimate.
      - 0
      - 0
      - 29,386 cells
+   * - `slice-route-7 <slice_route_7.rst>`_
+     - 9390de3, 51ffdbf
+     - rga_slice
+     - from the floorplan: hold cells, M5 at 1.35 um; two ECO rounds, GDS,
+       full signoff (PASS)
+     - +15.5 (signoff +14.7)
+     - 0
+     - +8.5 (signoff +12.3)
+     - 0
+     - 0
+     - 41,834 cells
+   * - `top-route-5 <top_route_5.rst>`_
+     - e723589
+     - rga_top
+     - ``make signoff`` from the floorplan on slice-route-6, two ECO rounds,
+       GDS, full signoff (no verdict: DRC still running when recorded; other checks pass, ``levels`` open)
+     - +25.6 (signoff +24.7; flat -134.8)
+     - 0
+     - +12.0 (signoff +12.4; flat +11.1 at FF)
+     - 0
+     - 0
+     - 29,409 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.

@@ -77,7 +77,17 @@ mean 233.8 ps at SS (216.7 to 278.8 ps).
 hold +12.3 ps at FF (both modes); IR 0.16% (1.11 mV) on VDD and 0.20% (1.39
 mV) on VSS against 0.3% (slice-route-6: 0.348% and 0.323%). The run read FAIL
 only because the pending rows for slack and IR had no miss under them.
-SIGNOFF_RECORD_PLACEHOLDER
+The rows were removed and the run repeated in full with ``--record`` (four
+jobs, 26 minutes): SIGNOFF PASS, 28 checks pass, among them slack (setup
++14.7 ps, hold +12.3 ps), ir, clocks, electrical, DRC (45 of 225 windows, the
+tool's sampling), LVS, equiv, gatesim (24 of 24), power (70.6 mW), coverage
+and mutants. Figures in runs/signoff.csv.
+
+Own checks on this slice: scan flush of the final netlist, 4 chains, 5,076
+bits, 0 mismatches, 0 unknown; utilization 57.6%, SLVT 12.0% (``checks/targets.tcl``).
+No top has been built on this slice: top-route-5 uses slice-route-6. The
+flat checks across the hierarchy and the summed clock-cell drop therefore
+have not been run with it.
 
 .. image:: slice_routed.png
 

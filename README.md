@@ -11,47 +11,53 @@ window banks and four grid banks, 48 macros in all.
 
 ![routed slice](runs/slice_routed.png)
 
-The routed grid slice (run slice-route-6): grid banks against the far edge,
+The routed grid slice (run slice-route-7): grid banks against the far edge,
 window banks by the beat input registers, cells and fill in light blue.
 
-The block is not signed off. Both levels are routed to GDS and have had a full
-`signoff run`. The top (top-route-4, on slice-route-4's views) meets setup
-(+3.8 ps), hold, slew, clocks and now IR drop (1.295% against 1.3%) in
-`signoff` (SIGNOFF OPEN, recorded); it stays open only on `levels`, because the slice's run is OPEN.
-The slice's latest (slice-route-6) reads OPEN on setup (-8.1 ps on three
-beat-bus input endpoints) and IR drop (0.348%). Our own checks still fail
-flat setup across the hierarchy (-33.5 ps, the beat bus into slice 5) and the
-IR at clock cells summed over the levels (11.50 mV on VDD against 11.2 mV). The top was built on
-slice-route-4, not on slice-route-6: `make` at the current commit would build
-the top again on slice-route-6's views, which has not been run.
-`signoff/pending` lists every miss with its figure.
+The block is not signed off. The slice of the current commit (slice-route-7:
+the kit's hold buffers for hold repair, M5 power straps at 1.35 um) reads
+SIGNOFF PASS in a full recorded `signoff run`: setup +14.7 ps, hold +12.3 ps,
+IR drop 0.16% on VDD and 0.20% on VSS. The top of record (top-route-5) was
+built by `make signoff` at commit e723589 on the previous slice,
+slice-route-6. Its full `signoff run` passed every check but `drc`, which was still running when this was written (setup +24.7 ps, hold +12.4 ps, IR 1.29%); `levels` stays open while slice-route-6's run is OPEN. The top has not been built on
+slice-route-7: `make signoff` at the current commit builds it again from its
+floorplan (about four hours, and about 80 minutes of `signoff`).
+
+Our own checks on the pair top-route-5 and slice-route-6 fail flat setup
+across the hierarchy (-134.8 ps at SS), flat skew at SS (109.0 ps against 100 ps)
+and IR at clock cells on VDD (11.50 mV against 11.2 mV). The flat setup
+miss comes from the beat bus: each bit is one net from the west strip to the
+same pin of all six slices, its transition at the far column's pins is 1.13 ns,
+and the slice's timing view, whose input pins carry no transition limit,
+times that optimistically (top-route-5's record). `signoff/pending` lists
+every miss with its figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup -8.1 ps on 3 endpoints in signoff (slice-route-6); top: +3.8 ps in signoff with the slices' views; flat -33.5 ps (top `beat_data` registers to slice 5) | slice-route-6, top-route-4 |
-| hold at FF | 0 | slice: +11.7 ps in signoff (slice-route-6); top: +8.9 ps in signoff; flat +1.8 ps | slice-route-6, top-route-4 |
+| core clock at SS | 1,000 ps | slice: setup +14.7 ps in signoff (slice-route-7); top: +24.7 ps in signoff with slice-route-6's views (top-route-5); flat -134.8 ps (top `beat_data` registers to slice 5, top-route-5 with slice-route-6) | slice-route-7, top-route-5 |
+| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-7); top: +12.4 ps in signoff; flat +11.1 ps | slice-route-7, top-route-5 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 43,179 (slice-route-6), top 29,386 (top-route-4); 287,716 in all on slice-route-4 (fill and taps aside) | `make targets`, top-route-4 |
-| SLVT share | at most 32% | slice 11.1% (slice-route-4), 11.6% (slice-route-6); top 4.0%; 10.4% of all cells | `make targets`, top-route-4 |
-| slice utilization | 54% at RTL freeze | 57.7% routed (`make targets`) | slice-route-4 |
-| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-4 |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 567.6 ps at SS; skew 55.8 ps at SS, 68.5 ps at FF (all pass) | `make flat-timing`, top-route-4 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.348% VDD, 0.323% VSS (fail; slice-route-4 and -6); top 1.295% (pass) | slice-route-6, top-route-4 |
-| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 11.50 mV (1.64%) at a slice's macro clock buffer, 9.06 mV of it from the top (fails); VSS 10.48 mV (passes) | `make clock-ir`, top-route-4 |
-| virus power | | slice 70.8 mW (slice-route-6; 52.5 mW of it the SRAMs' estimate); top 439.9 mW in all | slice-route-6, top-route-4 |
+| cells | about 240,000 in all | slice 41,834 (slice-route-7), top 29,409 (top-route-5); 288,483 in all on slice-route-6 (fill and taps aside) | `make targets`, top-route-5 |
+| SLVT share | at most 32% | slice 12.0% (slice-route-7), 11.6% (slice-route-6); top 2.6%; 10.7% of all cells with slice-route-6 | `make targets`, top-route-5 |
+| slice utilization | 54% at RTL freeze | 57.6% routed (slice-route-7), 57.7% (slice-route-6) | `make targets` |
+| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-5 |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 586.1 ps at SS (passes); skew 109.0 ps at SS (fails), 78.4 ps at FF | `make flat-timing`, top-route-5 with slice-route-6 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-7); top 1.29% VDD, 1.17% VSS (top-route-5) | slice-route-7, top-route-5 |
+| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 11.50 mV (1.64%) at a slice's macro clock buffer, 9.07 mV of it from the top (fails); VSS 10.48 mV (passes). With slice-route-7's drop in place of slice-route-6's (a pair that was not built): VDD 10.17 mV, VSS 9.61 mV | `make clock-ir`, top-route-5 with slice-route-6 |
+| virus power | | slice 70.6 mW (slice-route-7; SRAMs at their estimate); top's own cells 15.5 mW, and each slice counted at 70.78 mW (slice-route-6) | slice-route-7, top-route-5 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-6) and the top's (top-route-4) every run also passes on the
+(slice-route-7) and the top's (top-route-5) every run also passes on the
 synthesized and the final netlist from three random starts and from all ones,
-memory BIST through the TAP among them. At the slice level coverage is 99.8% of lines and 99.6% of branches, and the
-benches catch 26 of 30 mutants and 15 of 20 in control logic (slice-route-4);
-the top's run (top-route-4) passes the same bars and its gate-level runs. The model's 35 tests
-pass.
+memory BIST through the TAP among them. At the slice level coverage is 99.8% of
+lines and 99.6% of branches, and the benches catch 26 of 30 mutants and 15 of 20
+in control logic (slice-route-7); the top's run (top-route-5) passes the same
+bars and its gate-level runs. The model's 35 tests pass.
 
 ## RTL freeze
 
@@ -112,32 +118,28 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
-- Flat timing fails on setup (-33.5 ps): the top's `beat_data` registers to
-  the far column's slice, through the slice's input paths, which carry hold
-  buffers from the slice's clock-tree stage. Insertion, skew and FF hold pass
-  (run record top-route-4). The top's own signoff, which times the slices from
-  their views, passes setup.
-- The slice misses setup by 8.1 ps on the same beat-bus input paths. The ECO
-  now times the nets it changes (they had no parasitics), routes only those
-  nets again, gives late-captured registers a clock buffer (useful skew) and
-  runs two rounds; the slice went from -8.4 ps (slice-route-4) to -8.1 ps, the
-  top from -27.2 ps on its outputs to a pass (runs slice-route-5, slice-route-6,
-  top-route-4). The flow's figure and signoff's still differ by 4 ps at the
-  slice.
-- The slice's drop (0.348%) peaks at the row ends above the window banks,
-  where macro current and cell current share the M5 straps between M6
-  crossings 5.4 um apart (largest via currents 0.45 mA, run record
-  slice-route-6). A denser M6 over the banks needs a new floorplan of both
-  levels; it was not made. The summed drop at the slices' SRAM clock buffers
-  (21.97 mV) is mostly the top's (17.27 mV), although the top passes its own
-  1.3%.
-- Records name the commits that built them: top-route-4's two ECO rounds ran
-  at 3029ca6 and ef0fe69 on top-route-3's routed database, and slice-route-6
-  at 47ae3ad on slice-route-4's. `make signoff` from a clean checkout of the
-  current commit was not run in one piece this session. The slice's stages up
-  to the route are unchanged since slice-route-4 (their stamps matched), and
-  its ECO is slice-route-6's; the top would be built again from its
-  floorplan on slice-route-6's views, which has not been run.
+- Flat setup (-134.8 ps) and the slices' pins: each `beat_data` bit is one
+  top net to the same pin of all six slices (133 fF behind a BUFx8 in
+  top-route-5), and its transition at the far column's pins is 1.13 ns. The
+  slice's timing view has no transition limit on its input pins, so neither
+  the top's repair, the ECO's slew fix nor signoff's `electrical` check sees
+  it, and the view's setup arc at that transition is far more optimistic than
+  the slice's own input buffer and hold buffer behind the pin (577 ps in flat
+  timing). The top's signoff passes setup (+24.7 ps) on the views. A
+  transition limit on the slices' input pins in the top's constraints, and a
+  repair of the beat bus as a buffered tree, are the next steps; neither was
+  made.
+- Flat skew at SS (109.0 ps) and the clock-cell IR on VDD (11.50 mV) fail on
+  the built pair top-route-5 and slice-route-6. In that top, the trunk trim
+  moved no late leaf, and the top's own registers spread from 477.0 ps to
+  570.8 ps (`mbist_fail_bits[32]` to `[47]` the latest); slice-route-6's
+  useful-skew registers widen the slice's spread to 65 ps. The clock-cell IR
+  would pass with slice-route-7's drop (10.17 mV), which has not been
+  measured on a built pair.
+- The top of record was built on slice-route-6, the slice of commit e723589;
+  the current commit's slice is slice-route-7. `make signoff` at the current
+  commit was not run in one piece: it would keep the slice (its stages are
+  slice-route-7's, built with the current scripts) and build the top again.
 - The trunk's band is held by soft placement blockages and its buffers have no
   straps of their own (hard blockages take the rows away, and the legality
   check then finds the taps and the trunk outside any row).
