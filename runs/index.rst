@@ -195,7 +195,7 @@ estimate.
      - e723589
      - rga_top
      - ``make signoff`` from the floorplan on slice-route-6, two ECO rounds,
-       GDS, full signoff (no verdict: DRC still running when recorded; other checks pass, ``levels`` open)
+       GDS, full signoff (OPEN: levels)
      - +25.6 (signoff +24.7; flat -134.8)
      - 0
      - +12.0 (signoff +12.4; flat +11.1 at FF)

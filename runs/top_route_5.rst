@@ -60,17 +60,14 @@ registers ``mbist_fail_bits[32]`` to ``[47]``. The slices' registers spread
 over 67.8 ps in the trim's timing, against 35.8 ps with slice-route-4's views
 in top-route-4: slice-route-6's useful-skew buffers are its late end.
 
-``signoff run --record`` of the top (four jobs, started at 00:30): when this
-record was written (02:25), every check but ``drc`` had finished, and none
-failed: slack (setup +24.7 ps at SS, hold +12.4 ps at FF, both modes, on
-slice-route-6's views), electrical, clocks, crossings, ir (1.29% on VDD,
-1.17% on VSS, against 1.3%), power, LVS, routing, grid, placement, macros,
-sdc, constrained, exceptions, equiv, gatesim (24 of 24), bench (16 of 16),
-coverage and mutants. DRC, the tool's sampled deck, was still running, so
-the run has no verdict here and its figures are not yet in runs/signoff.csv;
-with the slice's own run (slice-route-6) OPEN, ``levels`` stays open in any
-case. The top's own cells draw 15.5 mW in signoff's instance power table; the
-power check counts each slice at its own run's 70.78 mW.
+``signoff run --record`` of the top (four jobs, 2 hours, most of it the
+sampled DRC deck on 413 of 2,065 windows): SIGNOFF OPEN, 28 checks pass, open
+only on ``levels``, since the slice's own run under it (slice-route-6) is
+OPEN. Among the passes: slack (setup +24.7 ps at SS, hold +12.4 ps at FF, both
+modes, on slice-route-6's views), electrical, clocks, crossings, ir (1.29% on
+VDD, 1.17% on VSS, against 1.3%), power (440.2 mW, each slice counted at its
+own run's 70.78 mW), DRC, LVS, routing, grid, equiv, gatesim (24 of 24),
+bench (16 of 16), coverage and mutants. Figures in runs/signoff.csv.
 
 Own checks on this top with slice-route-6 (scripts of the current commit,
 run beside the top's signoff on its outputs):

@@ -19,7 +19,7 @@ the kit's hold buffers for hold repair, M5 power straps at 1.35 um) reads
 SIGNOFF PASS in a full recorded `signoff run`: setup +14.7 ps, hold +12.3 ps,
 IR drop 0.16% on VDD and 0.20% on VSS. The top of record (top-route-5) was
 built by `make signoff` at commit e723589 on the previous slice,
-slice-route-6. Its full `signoff run` passed every check but `drc`, which was still running when this was written (setup +24.7 ps, hold +12.4 ps, IR 1.29%); `levels` stays open while slice-route-6's run is OPEN. The top has not been built on
+slice-route-6, and reads SIGNOFF OPEN in a full recorded run: 28 checks pass (setup +24.7 ps, hold +12.4 ps, IR 1.29%, DRC, LVS, gatesim), open only on `levels`, since slice-route-6's own run is OPEN. The top has not been built on
 slice-route-7: `make signoff` at the current commit builds it again from its
 floorplan (about four hours, and about 80 minutes of `signoff`).
 
@@ -46,7 +46,7 @@ every miss with its figure.
 | insertion delay, skew | 600 ps, 100 ps flat | insertion 586.1 ps at SS (passes); skew 109.0 ps at SS (fails), 78.4 ps at FF | `make flat-timing`, top-route-5 with slice-route-6 |
 | IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-7); top 1.29% VDD, 1.17% VSS (top-route-5) | slice-route-7, top-route-5 |
 | IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 11.50 mV (1.64%) at a slice's macro clock buffer, 9.07 mV of it from the top (fails); VSS 10.48 mV (passes). With slice-route-7's drop in place of slice-route-6's (a pair that was not built): VDD 10.17 mV, VSS 9.61 mV | `make clock-ir`, top-route-5 with slice-route-6 |
-| virus power | | slice 70.6 mW (slice-route-7; SRAMs at their estimate); top's own cells 15.5 mW, and each slice counted at 70.78 mW (slice-route-6) | slice-route-7, top-route-5 |
+| virus power | | slice 70.6 mW (slice-route-7; SRAMs at their estimate); top 440.2 mW in all, each slice counted at 70.78 mW (slice-route-6) | slice-route-7, top-route-5 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
