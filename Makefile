@@ -24,6 +24,10 @@ OPENROAD := openroad -no_init -exit
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF_JOBS ?= 4
+# The slice's sign-off runs beside the top's flow, the top's alone: each may
+# take its own share of the cores.
+SLICE_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
+TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 # --record writes a sign-off run's figures to runs/signoff.csv (make signoff
 # SIGNOFF_FLAGS=--record for a run that is kept).
 SIGNOFF_FLAGS ?=
@@ -184,9 +188,9 @@ $(SLICE)/final.gds: $(SLICE)/gds.sha256
 
 $(SLICE)/rga_slice.lef: $(SLICE)/final.odb
 
-$(eval $(call stamp,$(SLICE)/views.sha256,$(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS),))
+$(eval $(call stamp,$(SLICE)/views.sha256,$(SLICE)/final.odb $(SLICE_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS),$(rga_slice_views)))
 $(SLICE)/rga_slice_%.lib: $(SLICE)/views.sha256
-	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* \
+	env DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) TIMING_VIEW=1 CORNER=$* $(rga_slice_views) \
 	  LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
 
 # The SS view's session also writes the slice's mean clock latency.
@@ -384,10 +388,10 @@ clean-flow:
 # the top's levels check reads its run. The project's own checks follow.
 # Each part runs even when an earlier one fails, and make reports the failure.
 signoff-slice: $(SLICE)/final.gds $(SLICE_VIEWS)
-	signoff run signoff/rga_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rga_slice
+	signoff run signoff/rga_slice.toml -j $(SLICE_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rga_slice
 
 signoff-top: $(TOP)/final.gds bumps-check
-	signoff run signoff/rga_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rga_top
+	signoff run signoff/rga_top.toml -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/rga_top
 
 targets: $(SLICE)/final.odb $(TOP)/final.odb checks/targets.tcl
 	env SLICE_DB=$(SLICE)/final.odb TOP_DB=$(TOP)/final.odb UTILIZATION=54 UTILIZATION_TOLERANCE=8 \

@@ -94,3 +94,11 @@ rga_slice_eco := \
   ECO_SKEW_BUFFER=BUFx2_ASAP7_75t_L \
   ECO_SKEW_DELAY=15 \
   ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+
+# Timing views (views.tcl). The data inputs' setup is timed at 100 ps of
+# input transition, and each data input pin of the view is limited to it, so
+# that the top keeps its nets to the slices within the slew that the view was
+# timed at. On slice-route-7's routed database, the SS view's median input
+# setup rose by 32.2 ps at 100 ps (by 50.9 ps at 150 ps); hold is unchanged.
+rga_slice_views := \
+  VIEW_INPUT_SLEW=100

@@ -181,6 +181,97 @@ foreach pin [all_registers -rise_clock clk -clock_pins] {
   if {[get_property $cell ref_name] eq "rga_slice" || [get_property $cell is_memory]} continue
   lappend top_pins $pin
 }
+
+# LATE LEAVES
+# The tree builder reaches a sparse cluster of the top's registers far from
+# its taps through a long wire and a repair buffer: in top-route-5 the
+# sixteen mbist_fail_bits[32..47] registers, in the channel between slices 4
+# and 5, hung on a leaf 114 um from the repair buffer that fed it, and
+# arrived 33 ps after every other top register (flat timing at SS). That
+# alone set the flat skew of 109.0 ps, and the routed trim could not mend it,
+# since a new connection there is not in the routed parasitics.
+# Here, on estimated wires that do count a new connection, the buffer below
+# the tree buffer that feeds the latest register is fed from that tree
+# buffer's input instead, one level up, as long as the spread of the top's
+# registers narrows and the moved buffer's input keeps the clock slew limit.
+proc top_spread {} {
+  global top_pins
+  set low ""
+  set high ""
+  set latest ""
+  foreach pin $top_pins {
+    set value [clock_arrival $pin]
+    if {$low eq "" || $value < $low} { set low $value }
+    if {$high eq "" || $value > $high} {
+      set high $value
+      set latest $pin
+    }
+  }
+  return [list [expr {$high - $low}] $latest $low $high]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc input_slew {inst} {
+  set pin [get_pins "[string map {[ \\[ ] \\]} [$inst getName]]/A"]
+  return [get_property $pin slew_max]
+}
+set late_state [top_spread]
+puts [format "CTS top registers before late leaves: %.1f to %.1f ps, spread %.1f ps" \
+  [lindex $late_state 2] [lindex $late_state 3] [lindex $late_state 0]]
+set lifted 0
+for {set round 0} {$round < 12} {incr round} {
+  set latest [lindex $late_state 1]
+  set name [get_full_name [get_cells -of_objects $latest]]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "CTS no instance $name"
+  }
+  set net [[$inst findITerm CLK] getNet]
+  set below ""
+  set tree ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} break
+    if {[regexp {^clkbuf_(\d+)_} [$driver getName]]} {
+      set tree $driver
+      break
+    }
+    set below $driver
+    set net [[$driver findITerm A] getNet]
+  }
+  # The tree's root buffer is fed by the delay chain: nothing moves above it.
+  if {$tree eq "" || $below eq "" || [regexp {^clkbuf_0_} [$tree getName]]} break
+  set up_net [[$tree findITerm A] getNet]
+  set old_net [[$below findITerm A] getNet]
+  [$below findITerm A] disconnect
+  [$below findITerm A] connect $up_net
+  estimate_parasitics -placement
+  set trial [top_spread]
+  set slew [input_slew $below]
+  if {[lindex $trial 0] >= [lindex $late_state 0] - 0.5 || $slew > $::env(CLOCK_SLEW)} {
+    [$below findITerm A] disconnect
+    [$below findITerm A] connect $old_net
+    estimate_parasitics -placement
+    puts [format "CTS %s kept below %s (spread %.1f ps, input slew %.1f ps)" \
+      [$below getName] [$tree getName] [lindex $trial 0] $slew]
+    break
+  }
+  set late_state $trial
+  incr lifted
+  puts [format "CTS %s now fed ahead of %s: top registers %.1f to %.1f ps, spread %.1f ps, input slew %.1f ps" \
+    [$below getName] [$tree getName] [lindex $late_state 2] [lindex $late_state 3] [lindex $late_state 0] $slew]
+}
+puts "CTS $lifted late leaves fed a tree level up"
+
 proc top_mean {} {
   global top_pins tap_input tap_arrival
   set total 0.0

@@ -21,9 +21,48 @@ report_parasitic_annotation
 # One corner a session: with several loaded, every view gets the slow
 # clock-to-output. The SDC is read without its driving cell, which the timing
 # model would count into every arc.
+#
+# INPUT TRANSITION
+# The model's input constraints are single values, timed at the input slew
+# that the session gives. Timed at none, as up to slice-route-7, they held
+# only for a sharp edge: the top drove each beat_data bit as one 133 fF net
+# to all six slices, 1,130.9 ps of transition reached the far slices' pins,
+# and flat timing read -134.8 ps where the top, timed by the view, read
+# +53.9 ps (run record top-route-5). With VIEW_INPUT_SLEW (ps), the data
+# inputs' setup is timed at that slew and their hold at none, and each data
+# input pin of the view carries it as max_transition, so that the top's
+# repair, its ECO and sign-off's electrical check hold its nets to it.
+set view_slew ""
+if {[info exists ::env(VIEW_INPUT_SLEW)] && $::env(VIEW_INPUT_SLEW) ne ""} {
+  set view_slew $::env(VIEW_INPUT_SLEW)
+  set data_inputs [all_inputs -no_clocks]
+  set_input_transition -max $view_slew $data_inputs
+  set_input_transition -min 0 $data_inputs
+}
 report_clock_skew
-write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) \
-  $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).lib
+set view_file $::env(OUT_DIR)/$::env(DESIGN)_$::env(CORNER).lib
+write_timing_model -library_name $::env(DESIGN)_$::env(CORNER) $view_file
+if {$view_slew ne ""} {
+  set fh [open $view_file]
+  set text [read $fh]
+  close $fh
+  set limited 0
+  foreach port $data_inputs {
+    set name [get_full_name $port]
+    set pattern "pin(\"$name\") \{\n      direction : input;\n"
+    set at [string first $pattern $text]
+    if {$at < 0} {
+      error "VIEWS no input pin $name in $view_file"
+    }
+    set end [expr {$at + [string length $pattern]}]
+    set text "[string range $text 0 [expr {$end - 1}]]      max_transition : $view_slew;\n[string range $text $end end]"
+    incr limited
+  }
+  set fh [open $view_file w]
+  puts -nonewline $fh $text
+  close $fh
+  puts "VIEWS $limited data input pins timed at $view_slew ps of transition and limited to it"
+}
 
 # CLOCK LATENCY
 # The mean, earliest and latest late arrival of the rising clk edge at the
