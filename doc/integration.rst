@@ -70,4 +70,6 @@ Views
 The hand-off views (GDS, LEF, Liberty at the slow, typical and fast corners,
 netlist, SPEF and SDC) are built by ``make handoff`` once the block is routed. The
 macros have only typical Liberty views, so timing and power through them are
-estimates.
+estimates. The slice's own Liberty views, which the top is built with, time each
+data input's setup at 100 ps of input transition and limit every data input pin
+to that transition.

@@ -374,7 +374,11 @@ the column's two ``clk`` pins. After the tree of the top's registers is built,
 the inner buffers of the nearer columns are made smaller until the pins arrive
 together, and the top's registers, which hang on a tap at the spine junction,
 are delayed by buffers to the slices' pins plus the slice's mean clock latency
-at SS (``flow/scripts/trunk_balance.tcl``). The ECO stage balances both again on
+at SS (``flow/scripts/trunk_balance.tcl``). Before that delay is set, a leaf
+that the tree builder reaches through a long wire is fed one tree level higher,
+while that narrows the spread of the top's registers and keeps the clock slew
+limit: a cluster of 16 registers in the channel between slices 4 and 5 had
+arrived 33 ps after every other top register. The ECO stage balances both again on
 the routed parasitics (``flow/scripts/trunk_trim.tcl``): the branches by the size
 of their inner buffers, a far cluster of the top's registers by feeding its
 repair buffers one tree level higher, and the delay chain by the narrowest
@@ -390,6 +394,15 @@ under its 30 ps margin, and only where the paths that register launches keep
 that margin and its data input keeps the 12 ps hold margin after the buffer's
 delay (about 15 ps at SS). These buffers are part of the clock tree: they count
 in the insertion delay and skew that the flat timing check measures.
+
+The slice's timing views give each data input one setup and one hold value
+against ``clk``. Setup is timed with 100 ps of transition at the input and hold
+with none, and each data input pin of the view carries a ``max_transition`` of
+100 ps, so that the top's repair and sign-off's electrical check keep the nets
+into the slices within the transition the view was timed at. Without the limit,
+each ``beat_data`` bit reached the far slices with over 1 ns of transition, and
+the slice's first stage then took hundreds of picoseconds that the view did not
+show.
 
 Hold repair at every stage may use the kit's hold buffers (HB1xp67 to HB4xp67),
 which the platform's dont-use list otherwise bars. One of them gives the delay
