@@ -56,12 +56,15 @@ help:
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs and settings changes, never for
-# a date alone. $(1) stamp, $(2) input files, $(3) settings.
+# a date alone. $(1) stamp, $(2) input files, $(3) settings. Each make writes
+# its own temporary file: make signoff runs two makes that judge the same
+# stamps at once, and with one shared file a stamp was once replaced
+# unchanged, which made its stage run again.
 define stamp
 $(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(3)'; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@tmp=$$$$(mktemp $$@.XXXXXX) && { sha256sum $(2); echo '$(3)'; } > $$$$tmp && \
+	  if cmp -s $$$$tmp $$@; then rm $$$$tmp; else mv $$$$tmp $$@; fi
 endef
 
 run_openroad = /usr/bin/time -f '$(@F) %e s' -o $@.time $(OPENROAD) $(1) > $@.log 2>&1 || { tail -20 $@.log; exit 1; }; cat $@.time
