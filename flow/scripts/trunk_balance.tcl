@@ -193,7 +193,10 @@ foreach pin [all_registers -rise_clock clk -clock_pins] {
 # Here, on estimated wires that do count a new connection, the buffer below
 # the tree buffer that feeds the latest register is fed from that tree
 # buffer's input instead, one level up, as long as the spread of the top's
-# registers narrows and the moved buffer's input keeps the clock slew limit.
+# registers narrows and the moved buffer's input keeps the clock slew limit;
+# where that fails for a leaf, the leaf gets a driver of its own (below).
+# On top-route-6's tree database, the second step took the top's spread from
+# 96.3 to 53.8 ps.
 proc top_spread {} {
   global top_pins
   set low ""
@@ -257,20 +260,104 @@ for {set round 0} {$round < 12} {incr round} {
   estimate_parasitics -placement
   set trial [top_spread]
   set slew [input_slew $below]
-  if {[lindex $trial 0] >= [lindex $late_state 0] - 0.5 || $slew > $::env(CLOCK_SLEW)} {
-    [$below findITerm A] disconnect
-    [$below findITerm A] connect $old_net
+  if {[lindex $trial 0] < [lindex $late_state 0] - 0.5 && $slew <= $::env(CLOCK_SLEW)} {
+    set late_state $trial
+    incr lifted
+    puts [format "CTS %s now fed ahead of %s: top registers %.1f to %.1f ps, spread %.1f ps, input slew %.1f ps" \
+      [$below getName] [$tree getName] [lindex $late_state 2] [lindex $late_state 3] [lindex $late_state 0] $slew]
+    continue
+  }
+  [$below findITerm A] disconnect
+  [$below findITerm A] connect $old_net
+  estimate_parasitics -placement
+  puts [format "CTS %s kept below %s (spread %.1f ps, input slew %.1f ps)" \
+    [$below getName] [$tree getName] [lindex $trial 0] $slew]
+  # A leaf far from the tree buffer that feeds it gets a driver of its own,
+  # a buffer like the tree buffer, fed from that buffer's input and placed
+  # along the way to the leaf: in top-route-6's tree, two leaves 140 um from
+  # their tree buffer saw 166 ps of clock slew and arrived 45 ps after every
+  # other top register. The leaf's neighbours within 30 um on the same net
+  # move with it. Places from the tree buffer to three quarters of the way
+  # are timed, and the narrowest spread is kept if it narrows the spread, the
+  # new buffer's input keeps the clock slew limit and no leaf's input slew
+  # grows beyond it.
+  if {![string match clkbuf_leaf_* [$below getName]] || $old_net ne [[$tree findITerm Y] getNet]} break
+  lassign [$below getLocation] leaf_x leaf_y
+  set group {}
+  foreach iterm [$old_net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set other [$iterm getInst]
+    if {![string match clkbuf_leaf_* [$other getName]]} continue
+    lassign [$other getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= 30 * $dbu} {
+      lappend group [list $other [input_slew $other]]
+    }
+  }
+  lassign [$tree getLocation] tree_x tree_y
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach entry $group {
+    lassign [[lindex $entry 0] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set group_x [expr {$sum_x / [llength $group]}]
+  set group_y [expr {$sum_y / [llength $group]}]
+  set index [llength [lsearch -all -glob [lmap i [$block getInsts] {$i getName}] clkbuf_late_*]]
+  set driver [odb::dbInst_create $block [$tree getMaster] clkbuf_late_$index]
+  set driver_net [odb::dbNet_create $block clknet_late_$index]
+  $driver_net setSigType CLOCK
+  [$driver findITerm A] connect $up_net
+  [$driver findITerm Y] connect $driver_net
+  foreach entry $group {
+    [[lindex $entry 0] findITerm A] disconnect
+    [[lindex $entry 0] findITerm A] connect $driver_net
+  }
+  set best ""
+  foreach fraction {0.0 0.25 0.5 0.75} {
+    set x [expr {round($tree_x + $fraction * ($group_x - $tree_x))}]
+    set y [expr {round($tree_y + $fraction * ($group_y - $tree_y))}]
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
     estimate_parasitics -placement
-    puts [format "CTS %s kept below %s (spread %.1f ps, input slew %.1f ps)" \
-      [$below getName] [$tree getName] [lindex $trial 0] $slew]
+    set trial [top_spread]
+    set ok [expr {[input_slew $driver] <= $::env(CLOCK_SLEW)}]
+    set worst_leaf 0.0
+    foreach entry $group {
+      lassign $entry leaf old_slew
+      set new_slew [input_slew $leaf]
+      set worst_leaf [expr {max($worst_leaf, $new_slew)}]
+      if {$new_slew > max($::env(CLOCK_SLEW), $old_slew)} {
+        set ok 0
+      }
+    }
+    puts [format "CTS trial clkbuf_late_%d at %.2f of the way: spread %.1f ps, input slew %.1f ps, leaves' input slew up to %.1f ps" \
+      $index $fraction [lindex $trial 0] [input_slew $driver] $worst_leaf]
+    if {$ok && [lindex $trial 0] < [lindex $late_state 0] - 0.5 && ($best eq "" || [lindex $trial 0] < [lindex $best 1])} {
+      set best [list $fraction [lindex $trial 0] $x $y]
+    }
+  }
+  if {$best eq ""} {
+    foreach entry $group {
+      [[lindex $entry 0] findITerm A] disconnect
+      [[lindex $entry 0] findITerm A] connect $old_net
+    }
+    [$driver findITerm A] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $driver_net
+    estimate_parasitics -placement
+    puts "CTS no driver of its own narrows the spread for [$below getName]"
     break
   }
-  set late_state $trial
+  lassign $best fraction spread x y
+  $driver setLocation $x $y
+  estimate_parasitics -placement
+  set late_state [top_spread]
   incr lifted
-  puts [format "CTS %s now fed ahead of %s: top registers %.1f to %.1f ps, spread %.1f ps, input slew %.1f ps" \
-    [$below getName] [$tree getName] [lindex $late_state 2] [lindex $late_state 3] [lindex $late_state 0] $slew]
+  puts [format "CTS clkbuf_late_%d drives %d leaves from %.2f of the way: top registers %.1f to %.1f ps, spread %.1f ps" \
+    $index [llength $group] $fraction [lindex $late_state 2] [lindex $late_state 3] [lindex $late_state 0]]
 }
-puts "CTS $lifted late leaves fed a tree level up"
+puts "CTS $lifted late leaves fed a tree level up or given a driver of their own"
 
 proc top_mean {} {
   global top_pins tap_input tap_arrival
