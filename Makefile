@@ -297,9 +297,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
 	  ECO_IN=5_2_route ECO_OUT=5_3_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^(ECO|TRIM)' $@.log | tail -16
 
-$(eval $(call stamp,$(TOP)/eco2.sha256,$(TOP)/5_3_eco.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco)))
+# The top's second ECO round repairs setup without removing buffers (eco.tcl,
+# ECO_SETUP_ARGS). It is set here and not in flow/rga_top.mk, whose content
+# the top's floorplan stamp reads.
+rga_top_eco2 := ECO_SETUP_ARGS=-skip_buffer_removal
+$(eval $(call stamp,$(TOP)/eco2.sha256,$(TOP)/5_3_eco.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2)))
 $(TOP)/5_4_eco.odb: $(TOP)/eco2.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) \
+	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2) \
 	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^ECO' $@.log | tail -12
 

@@ -265,9 +265,16 @@ if {[info exists ::env(ECO_SLEW_BUFFER)]} {
 # one for a buffer moved its pins off the global route that the incremental
 # router keeps, and repair stopped with GRT-0703 (slice, first round with
 # hold cells).
+# ECO_SETUP_ARGS adds options to the setup repair. The top's second round
+# removes no buffers: in top-route-6 its setup repair stopped with GRT-0703
+# in its first pass, twice alike, and a copy of the round with
+# -skip_buffer_removal finished (+30.4 ps, scratch session); the move that
+# stopped it was not identified.
+set eco_setup_args [expr {[info exists ::env(ECO_SETUP_ARGS)] ? $::env(ECO_SETUP_ARGS) : ""}]
 set eco_hold_cells [get_cells -quiet -filter "ref_name =~ HB*xp67*"]
 set_dont_touch $eco_hold_cells
-eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION)
+eco_repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -max_utilization $::env(MAX_UTILIZATION) \
+  {*}$eco_setup_args
 unset_dont_touch $eco_hold_cells
 puts "ECO [llength $eco_hold_cells] hold cells kept through setup repair"
 # USEFUL SKEW
