@@ -202,6 +202,18 @@ estimate.
      - 0
      - 0
      - 29,409 cells
+   * - `top-route-6 <top_route_6.rst>`_
+     - 2fe80f4, e49d6a5, 99be9b8
+     - rga_top
+     - from the floorplan on slice-route-7 (its views at 100 ps input
+       transition; slice signoff PASS), late leaf, two ECO rounds; cut off
+       while the GDS was streamed (no signoff)
+     - +30.4 (ECO round 2 estimate)
+     - 0
+     - not read
+     - 0
+     - 0
+     - 30,407 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.
