@@ -1,4 +1,8 @@
 THREADS ?= 8
+# The top's stages run alone on the machine once the slice's sign-off is done
+# (the slice's stages and its sign-off share it), so they take more threads.
+# Each level's count is fixed, so that its runs repeat.
+TOP_THREADS ?= 12
 BUILD ?= build/flow
 FLOW_HOME ?= /opt/orfs/flow
 
@@ -52,7 +56,7 @@ help:
 	@echo "make signoff         every level to GDS, signoff on each, then the project's own checks"
 	@echo "make ci               the landing checks: model tests, bench and mutants at both levels, the slice"
 	@echo "                      placed with its checks, and signoff --early on both levels"
-	@echo "THREADS=$(THREADS), output under $(BUILD)"
+	@echo "THREADS=$(THREADS) (the top: TOP_THREADS=$(TOP_THREADS)), output under $(BUILD)"
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs and settings changes, never for
@@ -227,13 +231,13 @@ power-slice: $(SLICE)/power.rpt
 # TOP
 $(eval $(call stamp,$(TOP)/synth.sha256,$(RTL) $(SCRIPTS)/synth.tcl $(SETTINGS) flow/rga_top.mk,$(rga_top_synth)))
 $(TOP)/1_synth.v: $(TOP)/synth.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) RTL_FILES="$(RTL)" $(rga_top_synth) \
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) RTL_FILES="$(RTL)" $(rga_top_synth) \
 	  /usr/bin/time -f "synth %e s" yosys -q -l $(TOP)/synth.log -c $(SCRIPTS)/synth.tcl
 	@cat $(TOP)/synth_cells.txt
 
 $(eval $(call stamp,$(TOP)/floorplan.sha256,$(TOP)/1_synth.v $(SLICE)/rga_slice.lef $(TOP_SDC) $(SCRIPTS)/floorplan_top.tcl $(SCRIPTS)/clock_trunk.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS) flow/rga_top.mk,$(rga_top_floorplan)))
 $(TOP)/2_floorplan.odb: $(TOP)/floorplan.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_LEFS=$(SLICE)/rga_slice.lef \
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) BLOCK_LEFS=$(SLICE)/rga_slice.lef \
 	  BLOCK_LIBS=$(SLICE)/rga_slice_SS.lib $(rga_top_floorplan) \
 	  $(call run_openroad,$(SCRIPTS)/floorplan_top.tcl)
 	@grep '^FLOORPLAN' $@.log
@@ -243,48 +247,48 @@ TOP_FAST := FAST_BLOCK_LIBS=$(SLICE)/rga_slice_FF.lib
 
 $(eval $(call stamp,$(TOP)/gpl.sha256,$(TOP)/2_floorplan.odb $(SLICE)/rga_slice_SS.lib $(TOP_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_top_place)))
 $(TOP)/3_1_gpl.odb: $(TOP)/gpl.sha256
-	env PLACE_STAGE=global DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
+	env PLACE_STAGE=global DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
 	  $(call run_openroad,$(SCRIPTS)/place.tcl)
 	@grep -E '^(tns|wns|cells)' $@.log
 
 $(eval $(call stamp,$(TOP)/scan.sha256,$(TOP)/3_1_gpl.odb $(SCRIPTS)/scan.tcl $(SETTINGS),$(rga_top_scan)))
 $(TOP)/3_2_scan.odb: $(TOP)/scan.sha256
-	env OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_scan) $(call run_openroad,$(SCRIPTS)/scan.tcl)
+	env THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_scan) $(call run_openroad,$(SCRIPTS)/scan.tcl)
 	@grep '^SCAN' $@.log
 
 $(eval $(call stamp,$(TOP)/repair.sha256,$(TOP)/3_2_scan.odb $(TOP_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_top_place)))
 $(TOP)/3_3_repair.odb: $(TOP)/repair.sha256
-	env PLACE_STAGE=repair DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
+	env PLACE_STAGE=repair DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
 	  $(call run_openroad,$(SCRIPTS)/place.tcl)
 	@grep -E '^(tns|wns|cells)' $@.log
 
 $(eval $(call stamp,$(TOP)/dpl.sha256,$(TOP)/3_3_repair.odb $(TOP_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_top_place)))
 $(TOP)/3_4_dpl.odb: $(TOP)/dpl.sha256
-	env PLACE_STAGE=detail DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
+	env PLACE_STAGE=detail DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) \
 	  $(call run_openroad,$(SCRIPTS)/place.tcl)
 	@grep -E '^(tns|wns|cells|Design area)' $@.log
 
 $(eval $(call stamp,$(TOP)/cts.sha256,$(TOP)/3_4_dpl.odb $(TOP_SDC) $(SCRIPTS)/cts.tcl $(SCRIPTS)/trunk_balance.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts)))
 $(TOP)/4_cts.odb: $(TOP)/cts.sha256
-	env CTS_INPUT=3_4_dpl DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) \
+	env CTS_INPUT=3_4_dpl DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) \
 	  SLICE_LATENCY_FILE=$(SLICE)/rga_slice_SS.latency $(rga_top_place) $(rga_top_cts) \
 	  $(call run_openroad,$(SCRIPTS)/cts.tcl)
 	@grep -E '^(tns|wns|worst slack|CTS)' $@.log | head -20
 
 $(eval $(call stamp,$(TOP)/trunk.sha256,$(TOP)/4_cts.odb $(SCRIPTS)/trunk.tcl $(SETTINGS),$(rga_top_cts)))
 $(TOP)/4_1_trunk.odb: $(TOP)/trunk.sha256
-	env OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_cts) $(call run_openroad,$(SCRIPTS)/trunk.tcl)
+	env THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_cts) $(call run_openroad,$(SCRIPTS)/trunk.tcl)
 	@grep '^TRUNK' $@.log
 
 $(eval $(call stamp,$(TOP)/grt.sha256,$(TOP)/4_1_trunk.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_route)))
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
-	env ROUTE_STAGE=global ROUTE_INPUT=4_1_trunk DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
+	env ROUTE_STAGE=global ROUTE_INPUT=4_1_trunk DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
 
 $(eval $(call stamp,$(TOP)/drt.sha256,$(TOP)/5_1_grt.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_route)))
 $(TOP)/5_2_route.odb: $(TOP)/drt.sha256
-	env ROUTE_STAGE=detail DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
+	env ROUTE_STAGE=detail DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
 	  $(call run_openroad,$(SCRIPTS)/route.tcl)
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
@@ -292,7 +296,7 @@ $(TOP)/5_2_route.odb: $(TOP)/drt.sha256
 # delay chain again on the routed parasitics (trunk_trim.tcl).
 $(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/trunk_trim.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco)))
 $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) \
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) \
 	  TRUNK_TRIM=$(SCRIPTS)/trunk_trim.tcl SLICE_LATENCY_FILE=$(SLICE)/rga_slice_SS.latency \
 	  ECO_IN=5_2_route ECO_OUT=5_3_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^(ECO|TRIM)' $@.log | tail -16
@@ -303,13 +307,13 @@ $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
 rga_top_eco2 := ECO_SETUP_ARGS=-skip_buffer_removal
 $(eval $(call stamp,$(TOP)/eco2.sha256,$(TOP)/5_3_eco.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2)))
 $(TOP)/5_4_eco.odb: $(TOP)/eco2.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2) \
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2) \
 	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
 	@grep -E -A2 '^ECO' $@.log | tail -12
 
 $(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_4_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
 
 $(eval $(call stamp,$(TOP)/gds.sha256,$(TOP)/final.odb $(SLICE)/final.gds $(SCRIPTS)/gds.sh,$(CELL_GDS)))
@@ -341,7 +345,7 @@ bumps-check: $(TOP)/bumps.toml
 
 $(eval $(call stamp,$(TOP)/views.sha256,$(TOP)/final.odb $(TOP_SDC) $(SCRIPTS)/views.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SLICE)/rga_slice.lef $(SLICE)/rga_slice_SS.lib $(SLICE)/rga_slice_TT.lib $(SLICE)/rga_slice_FF.lib $(SETTINGS),))
 $(TOP)/rga_top_%.lib: $(TOP)/views.sha256
-	env DESIGN=rga_top OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TIMING_VIEW=1 CORNER=$* BLOCK_LEFS=$(SLICE)/rga_slice.lef \
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) TIMING_VIEW=1 CORNER=$* BLOCK_LEFS=$(SLICE)/rga_slice.lef \
 	  BLOCK_LIBS=$(SLICE)/rga_slice_$*.lib LIB_FILES="$(call corner_libs,$*)" $(call run_openroad,$(SCRIPTS)/views.tcl)
 
 # HAND-OFF
