@@ -214,6 +214,17 @@ estimate.
      - 0
      - 0
      - 30,407 cells
+   * - `slice-route-8 <slice_route_8.rst>`_
+     - 99be9b8
+     - rga_slice
+     - ``make signoff`` from an empty build folder: two ECO rounds, GDS,
+       full signoff (PASS)
+     - +15.7 (signoff +13.6)
+     - 0
+     - +8.5 (signoff +12.3)
+     - 0
+     - 0
+     - 41,832 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.

@@ -3,18 +3,18 @@ rga_slice,bench_cycles,39122
 rga_slice,bench_frame_cycles,8192
 rga_slice,bench_virus_end_ns,24576
 rga_slice,bench_virus_start_ns,122
-rga_slice,cell_area_um2,5493.06
+rga_slice,cell_area_um2,5492.83
 rga_slice,core_area_um2,21257.6
 rga_slice,die_area_um2,21892.2
 rga_slice,excepted_endpoints,0
 rga_slice,exceptions,2
-rga_slice,hold_slack_ns,0.012258
+rga_slice,hold_slack_ns,0.012267
 rga_slice,period_ns,1
-rga_slice,power_mw,70.5845
-rga_slice,setup_slack_ns,0.014663
+rga_slice,power_mw,70.5839
+rga_slice,setup_slack_ns,0.013619
 rga_slice,synth_cells,33612
 rga_slice,timed_endpoints,21296
-rga_slice,wire_length_um,245346
+rga_slice,wire_length_um,245320
 rga_top,bench_cycles,39122
 rga_top,bench_frame_cycles,8192
 rga_top,bench_virus_end_ns,24576
