@@ -225,6 +225,17 @@ estimate.
      - 0
      - 0
      - 41,832 cells
+   * - `top-route-7 <top_route_7.rst>`_
+     - 99be9b8, eed3b42
+     - rga_top
+     - ``make signoff`` from an empty build folder on slice-route-8, 12
+       threads; first ECO round done, second running
+     - -34.9 (ECO round 1)
+     - -64.6
+     - +10.8
+     - 0
+     - 0
+     - not read
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.

@@ -1,0 +1,96 @@
+top-route-7
+===========
+
+The top built by ``make signoff SIGNOFF_FLAGS=--record SLICE_SIGNOFF_JOBS=6
+TOP_SIGNOFF_JOBS=12`` from an empty build folder on a new machine (clean
+checkout of 99be9b8, moved to eed3b42 while the slice was placed), on the
+slice of the same run, slice-route-8. The top's stages ran at 12 threads
+(TOP_THREADS, eed3b42), the slice's at 8. The scripts are top-route-6's; the
+thread count changed the global placement, so the stages below differ from
+top-route-6's.
+
+Synthesis of the top: 22,133 cells, 4,929 flops, SLVT 5.9%, 16 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - WNS at SS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - note
+   * - global placement (estimate)
+     - -207.6
+     - -207.6
+     - not read
+     - 3 minutes
+   * - placement, repaired (estimate)
+     - 0
+     - 0
+     - not read
+     - 736 buffers on 356 nets over the slew limit (top-route-6: 827 on 412)
+   * - clock tree (estimate)
+     - 0
+     - 0
+     - +7.8
+     - trunk columns 9.8 ps apart; top registers 434.1 to 545.6 ps before the
+       late-leaf step, 437.4 to 526.1 ps after it (one leaf fed a level up);
+       8 delay buffers; 1,216 hold buffers; 3 minutes
+   * - global route, repaired (estimate)
+     - -38.4
+     - -79.2
+     - -6.2
+     - no overflow; 368 buffers on 237 slew nets, 75 hold buffers; 8 minutes
+       (top-route-6: -22.0, -50.6, +4.8)
+   * - detailed route (extracted)
+     - -54.7
+     - -218.8
+     - +12.8
+     - 0 violations; 45 minutes at 12 threads (top-route-6: -10.1, -25.0,
+       +24.4, 62 minutes at 8)
+   * - ECO round 1 (extracted)
+     - -34.9
+     - -64.6
+     - +10.8
+     - trim, setup repair to +30.1 (estimate), 257 hold buffers, 178 buffers
+       on 143 slew nets; 5,521 nets changed; the route stopped twice
+       (DRT-1231) and went on with 256 and 174 more wires cleared; 116
+       minutes
+   * - ECO round 2 (setup repair estimate)
+     - +30.1
+     - 0
+     - +12.0
+     - 20 cells resized, no buffer; 23 hold buffers; 2,254 nets changed; the
+       route stopped twice (DRT-1231 at ``u_readout.queue_word[963]_reg`` and
+       ``[719]_reg``) and went on with 267 and 240 more wires cleared
+
+The worst path after detailed routing runs from ``beat_data[449]_reg`` in the
+west strip to ``g_slice[5].u_slice/beat_data[449]``, the far column: from
+the register's output an inverter and six placement buffers (BUFx3 and
+BUFx5) carry the bit to the pin in 641 ps, the register's
+clock arrives 296 ps after the slice's clock pin, and the slack is -54.7 ps.
+The same bit to slice 2 reads -49.5 ps.
+
+In the first ECO round the trim read the trunk's columns 26.6 ps apart as
+routed and balanced them to 2.9 ps; the delay chain lost one buffer, and the
+top's registers read 498.9 to 582.3 ps, the slices' 511.7 to 576.3 ps, a
+spread of 83.4 ps over both levels (the round's estimate at SS). Its setup
+repair reached +30.1 ps (estimate, 88 endpoints), and hold repair inserted
+257 buffers; 5,521 nets changed. The route stopped at
+``u_tile_seed.pending_origin[137]_reg`` (DRT-1231) and went on with 256 more
+wires cleared, and once more at ``u_spine.dealt_data[249]_reg`` (174 more).
+
+After the round only ``beat_data[449]`` misses setup: -34.9 ps to slice 5 and
+-29.7 ps to slice 2; the next endpoint has +17.4 ps. Its data path is the
+one of detailed routing (the same inverter and six placement buffers, 635 ps
+from the register's output to the pin, 6 ps less since the setup repair
+moved ``place17132`` to SLVT), and the clock trim moved the launching
+register's clock 14 ps earlier. The setup repair's own figure (+30.1 ps,
+with its estimated parasitics) read the path as met; the 65 ps between that
+estimate and the extraction after the route were not traced to a cause.
+
+State of this record. It was written while the second ECO round's third
+route ran (about 4 hours 50 minutes after the run started; the slice took
+1 hour 37 minutes to its GDS and views, the top's stages 4 hours 15 minutes
+so far). The round's extracted slack, the top's final database, GDS,
+``signoff run`` and our own checks across the hierarchy are not in it.

@@ -11,52 +11,56 @@ window banks and four grid banks, 48 macros in all.
 
 ![routed slice](runs/slice_routed.png)
 
-The routed grid slice (run slice-route-7): grid banks against the far edge,
+The routed grid slice (run slice-route-8): grid banks against the far edge,
 window banks by the beat input registers, cells and fill in light blue.
 
-The block is not signed off. The slice of the current commit (slice-route-7:
-the kit's hold buffers for hold repair, M5 power straps at 1.35 um) reads
-SIGNOFF PASS in a full recorded `signoff run`: setup +14.7 ps, hold +12.3 ps,
-IR drop 0.16% on VDD and 0.20% on VSS. The top of record (top-route-5) was
-built by `make signoff` at commit e723589 on the previous slice,
-slice-route-6, and reads SIGNOFF OPEN in a full recorded run: 28 checks pass (setup +24.7 ps, hold +12.4 ps, IR 1.29%, DRC, LVS, gatesim), open only on `levels`, since slice-route-6's own run is OPEN. The top has not been built on
-slice-route-7: `make signoff` at the current commit builds it again from its
-floorplan (about four hours, and about 80 minutes of `signoff`).
+The block is not signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
+eed3b42 rebuilt both levels from an empty build folder (runs slice-route-8
+and top-route-7). The slice reads SIGNOFF PASS in its full recorded
+`signoff run`: setup +13.6 ps, hold +12.3 ps, IR drop 0.16% on VDD and 0.20%
+on VSS, and our scan flush and four-state reset run pass on it.The top of
+that run (top-route-7) had reached its second ECO round when the state here
+was written: after the first round the extracted setup slack was -34.9 ps, on
+one bit of the beat bus (`beat_data[449]` to slices 5 and 2; every other
+endpoint +17.4 ps or more), and hold +10.8 ps. Its GDS, `signoff run` and
+our checks across the hierarchy (flat timing, clock-cell IR, top scan
+flush) had not run; the top's figures below are still top-route-5's.
 
-Our own checks on the pair top-route-5 and slice-route-6 fail flat setup
-across the hierarchy (-134.8 ps at SS), flat skew at SS (109.0 ps against 100 ps)
-and IR at clock cells on VDD (11.50 mV against 11.2 mV). The flat setup
-miss comes from the beat bus: each bit is one net from the west strip to the
-same pin of all six slices, its transition at the far column's pins is 1.13 ns,
-and the slice's timing view, whose input pins carry no transition limit,
-times that optimistically (top-route-5's record). `signoff/pending` lists
-every miss with its figure.
+The top of the previous record, top-route-5 (commit e723589, on slice-route-6),
+read SIGNOFF OPEN, open only on `levels`, and our own checks on it failed flat
+setup across the hierarchy (-134.8 ps at SS: the beat bus reached the far
+column's pins with 1.13 ns of transition, which the slice's views, then
+without a transition limit on their inputs, timed optimistically), flat skew
+at SS (109.0 ps against 100 ps) and IR at the clock cells on VDD (11.50 mV
+against 11.2 mV). The views now time the inputs at 100 ps and carry that
+limit (3ec4e54), and a far leaf of the top's tree gets its own driver
+(e49d6a5). `signoff/pending` lists every miss with its figure.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup +14.7 ps in signoff (slice-route-7); top: +24.7 ps in signoff with slice-route-6's views (top-route-5); flat -134.8 ps (top `beat_data` registers to slice 5, top-route-5 with slice-route-6) | slice-route-7, top-route-5 |
-| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-7); top: +12.4 ps in signoff; flat +11.1 ps | slice-route-7, top-route-5 |
+| core clock at SS | 1,000 ps | slice: setup +13.6 ps in signoff (slice-route-8); top: +24.7 ps in signoff with slice-route-6's views (top-route-5); flat -134.8 ps (top `beat_data` registers to slice 5, top-route-5 with slice-route-6) | slice-route-8, top-route-5 |
+| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-8); top: +12.4 ps in signoff; flat +11.1 ps | slice-route-8, top-route-5 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 41,834 (slice-route-7), top 29,409 (top-route-5); 288,483 in all on slice-route-6 (fill and taps aside) | `make targets`, top-route-5 |
-| SLVT share | at most 32% | slice 12.0% (slice-route-7), 11.6% (slice-route-6); top 2.6%; 10.7% of all cells with slice-route-6 | `make targets`, top-route-5 |
+| cells | about 240,000 in all | slice 41,832 (slice-route-8), top 29,409 (top-route-5); 288,483 in all on slice-route-6 (fill and taps aside) | `make targets`, top-route-5 |
+| SLVT share | at most 32% | slice 12.0% (slice-route-8), 11.6% (slice-route-6); top 2.6%; 10.7% of all cells with slice-route-6 | `make targets`, top-route-5 |
 | slice utilization | 54% at RTL freeze | 57.6% routed (slice-route-7), 57.7% (slice-route-6) | `make targets` |
 | top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-5 |
 | insertion delay, skew | 600 ps, 100 ps flat | insertion 586.1 ps at SS (passes); skew 109.0 ps at SS (fails), 78.4 ps at FF | `make flat-timing`, top-route-5 with slice-route-6 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-7); top 1.29% VDD, 1.17% VSS (top-route-5) | slice-route-7, top-route-5 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-8); top 1.29% VDD, 1.17% VSS (top-route-5) | slice-route-8, top-route-5 |
 | IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 11.50 mV (1.64%) at a slice's macro clock buffer, 9.07 mV of it from the top (fails); VSS 10.48 mV (passes). With slice-route-7's drop in place of slice-route-6's (a pair that was not built): VDD 10.17 mV, VSS 9.61 mV | `make clock-ir`, top-route-5 with slice-route-6 |
-| virus power | | slice 70.6 mW (slice-route-7; SRAMs at their estimate); top 440.2 mW in all, each slice counted at 70.78 mW (slice-route-6) | slice-route-7, top-route-5 |
+| virus power | | slice 70.6 mW (slice-route-8; SRAMs at their estimate); top 440.2 mW in all, each slice counted at 70.78 mW (slice-route-6) | slice-route-8, top-route-5 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-7) and the top's (top-route-5) every run also passes on the
+(slice-route-8) and the top's (top-route-5) every run also passes on the
 synthesized and the final netlist from three random starts and from all ones,
 memory BIST through the TAP among them. At the slice level coverage is 99.8% of
 lines and 99.6% of branches, and the benches catch 26 of 30 mutants and 15 of 20
-in control logic (slice-route-7); the top's run (top-route-5) passes the same
+in control logic (slice-route-8); the top's run (top-route-5) passes the same
 bars and its gate-level runs. The model's 35 tests pass.
 
 ## RTL freeze
@@ -118,28 +122,32 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
-- Flat setup (-134.8 ps) and the slices' pins: each `beat_data` bit is one
-  top net to the same pin of all six slices (133 fF behind a BUFx8 in
-  top-route-5), and its transition at the far column's pins is 1.13 ns. The
-  slice's timing view has no transition limit on its input pins, so neither
-  the top's repair, the ECO's slew fix nor signoff's `electrical` check sees
-  it, and the view's setup arc at that transition is far more optimistic than
-  the slice's own input buffer and hold buffer behind the pin (577 ps in flat
-  timing). The top's signoff passes setup (+24.7 ps) on the views. A
-  transition limit on the slices' input pins in the top's constraints, and a
-  repair of the beat bus as a buffered tree, are the next steps; neither was
-  made.
-- Flat skew at SS (109.0 ps) and the clock-cell IR on VDD (11.50 mV) fail on
-  the built pair top-route-5 and slice-route-6. In that top, the trunk trim
-  moved no late leaf, and the top's own registers spread from 477.0 ps to
-  570.8 ps (`mbist_fail_bits[32]` to `[47]` the latest); slice-route-6's
-  useful-skew registers widen the slice's spread to 65 ps. The clock-cell IR
-  would pass with slice-route-7's drop (10.17 mV), which has not been
-  measured on a built pair.
-- The top of record was built on slice-route-6, the slice of commit e723589;
-  the current commit's slice is slice-route-7. `make signoff` at the current
-  commit was not run in one piece: it would keep the slice (its stages are
-  slice-route-7's, built with the current scripts) and build the top again.
+- The beat bus. Each `beat_data` bit is one top net from the west strip to
+  the same pin of all six slices. In top-route-5 its transition at the far
+  column's pins was 1.13 ns, which the slice's views of then (no transition
+  limit on their inputs) timed optimistically, and flat setup read -134.8
+  ps. The views now time those inputs at 100 ps and carry that limit
+  (3ec4e54), so the top's repair buffers the bus; no top built on such views
+  has yet been through flat timing (top-route-6 was cut off before its GDS,
+  top-route-7 had not finished). In top-route-7 one bit, `beat_data[449]`,
+  missed setup to slices 5 and 2 by 34.9 ps after the first ECO round: each
+  round's setup repair read the path as met (+30.1 ps) with its estimated
+  parasitics, and the extraction after the route read it about 65 ps worse.
+  That difference was not traced to a cause. A repair of the beat bus as a
+  buffered tree is the next step; it was not made.
+- Flat skew at SS (109.0 ps) and the clock-cell IR on VDD (11.50 mV) failed
+  on the built pair top-route-5 and slice-route-6. The top's registers
+  `mbist_fail_bits[32]` to `[47]` were the latest; a far leaf now gets a
+  driver of its own or is fed a level up (e49d6a5). In top-route-7 the first
+  ECO round's trim estimated the spread over both levels at 83.4 ps at SS;
+  `make flat-timing` and `make clock-ir` have not run on a pair built at the
+  current commit.
+- `make signoff` from an empty build folder (top-route-7) took 1 hour 37
+  minutes for the slice to its GDS and views, 17 minutes for the slice's
+  `signoff run` beside the top's flow, and more than 4 hours for the top's
+  stages at 12 threads, most of it in the two ECO rounds, whose routes
+  stopped on pins without access (DRT-1231) and started again with more
+  wires cleared (116 minutes for the first round).
 - The trunk's band is held by soft placement blockages and its buffers have no
   straps of their own (hard blockages take the rows away, and the legality
   check then finds the taps and the trunk outside any row).
