@@ -229,13 +229,13 @@ estimate.
      - 99be9b8, eed3b42
      - rga_top
      - ``make signoff`` from an empty build folder on slice-route-8, 12
-       threads; first ECO round done, second running
-     - -34.9 (ECO round 1)
-     - -64.6
-     - +10.8
+       threads; two ECO rounds, GDS
+     - -28.3
+     - -51.4
+     - +11.8
      - 0
      - 0
-     - not read
+     - 30,328 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.

@@ -56,13 +56,14 @@ Synthesis of the top: 22,133 cells, 4,929 flops, SLVT 5.9%, 16 s.
        on 143 slew nets; 5,521 nets changed; the route stopped twice
        (DRT-1231) and went on with 256 and 174 more wires cleared; 116
        minutes
-   * - ECO round 2 (setup repair estimate)
-     - +30.1
-     - 0
-     - +12.0
-     - 20 cells resized, no buffer; 23 hold buffers; 2,254 nets changed; the
-       route stopped twice (DRT-1231 at ``u_readout.queue_word[963]_reg`` and
-       ``[719]_reg``) and went on with 267 and 240 more wires cleared
+   * - ECO round 2 (extracted)
+     - -28.3
+     - -51.4
+     - +11.8
+     - setup repair to +30.1 (estimate) with 20 cells resized and no buffer;
+       23 hold buffers; 2,254 nets changed; the route stopped twice
+       (DRT-1231 at ``u_readout.queue_word[963]_reg`` and ``[719]_reg``) and
+       went on with 267 and 240 more wires cleared; 93 minutes
 
 The worst path after detailed routing runs from ``beat_data[449]_reg`` in the
 west strip to ``g_slice[5].u_slice/beat_data[449]``, the far column: from
@@ -89,8 +90,23 @@ register's clock 14 ps earlier. The setup repair's own figure (+30.1 ps,
 with its estimated parasitics) read the path as met; the 65 ps between that
 estimate and the extraction after the route were not traced to a cause.
 
-State of this record. It was written while the second ECO round's third
-route ran (about 4 hours 50 minutes after the run started; the slice took
-1 hour 37 minutes to its GDS and views, the top's stages 4 hours 15 minutes
-so far). The round's extracted slack, the top's final database, GDS,
-``signoff run`` and our own checks across the hierarchy are not in it.
+After the second round ``beat_data[449]`` still misses: -28.3 ps to slice 5
+and -23.1 ps to slice 2; the next endpoint, ``beat_data[451]`` to slice 5,
+has +8.5 ps. Again the round's setup repair had read it as met.
+
+Final: 30,328 cells (fill and taps aside), 4,568.8 um^2 of cell area, SLVT
+2.7% (the final stage's summary). Then the GDS, the views, and the top's
+``signoff run --record`` (twelve jobs).
+
+Own checks on this pair, run beside the top's ``signoff run`` in the same
+build folder (``make targets scan-flush-top``):
+
+- scan flush of the final netlists of both levels, 28 chains (24 in the six
+  slices, 4 of the top's own flops), 33,749 scan flops, 35,691 bits
+  compared, 0 mismatches, 0 unknown: SCAN FLUSH PASS;
+- ``checks/targets.tcl``: slice utilization 57.6% (within 8 points of the
+  specification's 54%), SLVT 12.0% of the slice, 2.7% of the top, 11.0% of
+  the whole design (30,959 of 281,320 cells with six slices), widest top
+  channel 10.01 um: all PASS.
+
+.. image:: top_route_7.png
