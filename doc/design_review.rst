@@ -111,7 +111,10 @@ gives what the named run showed at the commit recorded in the run table.
        (V5.M6.AUX.2, V6.M7.AUX.2). In top-route-2 the router had put the trunk on
        M4 and M5, outside the rule; the clock layers are now M6 and M7.
        top-route-3, with the ECO's trunk trim: insertion 566.7 ps, skew 56.0 ps
-       at SS and 68.0 ps at FF, passing.
+       at SS and 68.0 ps at FF, passing. top-route-5 on slice-route-6: skew
+       109.0 ps at SS, failing (the top's ``mbist_fail_bits`` registers the
+       latest). top-route-7 on slice-route-8, with the late-leaf step:
+       insertion 582.9 ps, skew 76.8 ps at SS and 67.4 ps at FF, passing.
    * - R14
      - The top took the whole clock-cell IR allowance, leaving none to the slices.
      - serious
