@@ -126,7 +126,9 @@ gives what the named run showed at the commit recorded in the run table.
        failing, in slice-route-3 and top-route-2; slice 0.348% with M6 at 2.7 um,
        failing, in slice-route-4; top 1.295%, passing, in top-route-4, worst
        clock cell 11.50 mV on VDD, failing; slice 0.16% and 0.20% with M5 at
-       1.35 um, passing, in slice-route-7, with no top built on it yet)
+       1.35 um, passing, in slice-route-7, with no top built on it yet;
+       top-route-7 on slice-route-8: top drop passing, worst clock cell 10.14
+       mV on VDD and 9.58 mV on VSS, passing)
    * - R15
      - Alternating VDD and VSS on one 50 um grid roughly doubles the top's drop.
      - serious

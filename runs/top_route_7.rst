@@ -108,5 +108,30 @@ build folder (``make targets scan-flush-top``):
   specification's 54%), SLVT 12.0% of the slice, 2.7% of the top, 11.0% of
   the whole design (30,959 of 281,320 cells with six slices), widest top
   channel 10.01 um: all PASS.
+- ``make flat-timing`` (both levels' final netlists and signoff's SPEF in
+  one STA session a corner): at SS setup -22.2 ps (TNS -38.0 ps,
+  ``beat_data[449]_reg`` to ``g_slice[5].u_slice/u_window_load.beat_data_q[449]_reg``,
+  slice 2 -15.8 ps), hold +25.7 ps, insertion 582.9 ps, skew 76.8 ps
+  (506.1 to 582.9 ps over 33,753 registers); at FF setup +192.2 ps, hold
+  -11.6 ps (TNS -260.3 ps, ``s_axis_tdata[337]`` to
+  ``ingress_data[337]_reg``; every reported miss starts at an
+  ``s_axis_tdata`` port), insertion 405.9 ps, skew 67.4 ps. FAIL on setup
+  at SS and hold at FF.
+- ``make clock-ir`` (after the top's ``ir`` check): worst clock cell on VDD
+  ``g_slice[4].u_slice/clkbuf_macro_7``, 10.14 mV (1.10 mV in the slice,
+  9.03 mV from the top); on VSS ``g_slice[1].u_slice/clkbuf_macro_7``, 9.58
+  mV; limit 11.2 mV: PASS.
+
+The top's ``signoff run --record`` (twelve jobs), as far as it had reported
+when this record was written (47 minutes in): slack OPEN, 35 of 36 items
+(setup -28.3 ps at SS, ``beat_data[449]_reg/QN`` to
+``g_slice[5].u_slice/beat_data[449]``, 2 of 13,061 endpoints, listed in
+``signoff/pending``); electrical FAIL, 11 of 13 items (slew 102.4 ps at
+``g_slice[4].u_slice/beat_data[11]`` against 100 ps, func and shift at SS,
+not listed when the run started; now in ``signoff/pending``); pass: lock,
+size, equiv, structure, design, bench (16 of 16), coverage, gatesim (24 of
+24), crossings, rtl, mutants, placement, lvs, grid, power, macros, drc (the
+tool's sampled windows), ir, parasitics, corners. The run's pending file
+lacked the ``rga_top:levels`` row of top-route-5 and held the slack row.
 
 .. image:: top_route_7.png

@@ -19,12 +19,19 @@ eed3b42 rebuilt both levels from an empty build folder (runs slice-route-8
 and top-route-7). The slice reads SIGNOFF PASS in its full recorded
 `signoff run`: setup +13.6 ps, hold +12.3 ps, IR drop 0.16% on VDD and 0.20%
 on VSS, and our scan flush and four-state reset run pass on it.The top of
-that run (top-route-7) had reached its second ECO round when the state here
-was written: after the first round the extracted setup slack was -34.9 ps, on
-one bit of the beat bus (`beat_data[449]` to slices 5 and 2; every other
-endpoint +17.4 ps or more), and hold +10.8 ps. Its GDS, `signoff run` and
-our checks across the hierarchy (flat timing, clock-cell IR, top scan
-flush) had not run; the top's figures below are still top-route-5's.
+that run (top-route-7) was built to its GDS: after its two ECO rounds one bit
+of the beat bus, `beat_data[449]` to slices 5 and 2, misses setup by 28.3 ps
+in the flow's extraction (every other endpoint +8.5 ps or more), hold +11.8
+ps. Our scan flush through its 28 chains and the targets pass on it.Its full
+`signoff run --record` (twelve jobs) is not a pass: slack is open on that
+bit (-28.3 ps at SS, listed in `signoff/pending`) and `electrical` fails on one
+slice input, `g_slice[4].u_slice/beat_data[11]`, at 102.4 ps of slew against
+the view's 100 ps; DRC, LVS, IR, power, gatesim, bench, coverage and mutants
+among others pass. Our flat timing across the hierarchy passes insertion
+(582.9 ps) and skew (76.8 ps at SS, 67.4 ps at FF) and fails setup (-22.2 ps
+at SS, the same bit) and hold at FF (-11.6 ps on the ingress ports); the IR
+drop at the clock cells summed over the levels passes (10.14 mV on VDD,
+9.58 mV on VSS, limit 11.2 mV).
 
 The top of the previous record, top-route-5 (commit e723589, on slice-route-6),
 read SIGNOFF OPEN, open only on `levels`, and our own checks on it failed flat
@@ -40,27 +47,27 @@ limit (3ec4e54), and a far leaf of the top's tree gets its own driver
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup +13.6 ps in signoff (slice-route-8); top: +24.7 ps in signoff with slice-route-6's views (top-route-5); flat -134.8 ps (top `beat_data` registers to slice 5, top-route-5 with slice-route-6) | slice-route-8, top-route-5 |
-| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-8); top: +12.4 ps in signoff; flat +11.1 ps | slice-route-8, top-route-5 |
+| core clock at SS | 1,000 ps | slice: setup +13.6 ps in signoff (slice-route-8); top: -28.3 ps in signoff (`beat_data[449]` to slice 5, top-route-7); flat -22.2 ps (same path, top-route-7 with slice-route-8) | slice-route-8, top-route-7 |
+| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-8); top: passes in signoff (top-route-7); flat -11.6 ps at FF on the ingress ports (top-route-7 with slice-route-8) | slice-route-8, top-route-7 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 41,832 (slice-route-8), top 29,409 (top-route-5); 288,483 in all on slice-route-6 (fill and taps aside) | `make targets`, top-route-5 |
-| SLVT share | at most 32% | slice 12.0% (slice-route-8), 11.6% (slice-route-6); top 2.6%; 10.7% of all cells with slice-route-6 | `make targets`, top-route-5 |
-| slice utilization | 54% at RTL freeze | 57.6% routed (slice-route-7), 57.7% (slice-route-6) | `make targets` |
-| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-5 |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 586.1 ps at SS (passes); skew 109.0 ps at SS (fails), 78.4 ps at FF | `make flat-timing`, top-route-5 with slice-route-6 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-8); top 1.29% VDD, 1.17% VSS (top-route-5) | slice-route-8, top-route-5 |
-| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 11.50 mV (1.64%) at a slice's macro clock buffer, 9.07 mV of it from the top (fails); VSS 10.48 mV (passes). With slice-route-7's drop in place of slice-route-6's (a pair that was not built): VDD 10.17 mV, VSS 9.61 mV | `make clock-ir`, top-route-5 with slice-route-6 |
+| cells | about 240,000 in all | slice 41,832 (slice-route-8), top 30,328 (top-route-7); 281,320 in all (fill and taps aside) | `make targets`, top-route-7 |
+| SLVT share | at most 32% | slice 12.0%, top 2.7%, 11.0% of all cells | `make targets`, top-route-7 with slice-route-8 |
+| slice utilization | 54% at RTL freeze | 57.6% routed (slice-route-8) | `make targets` |
+| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-7 |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 582.9 ps at SS, skew 76.8 ps at SS and 67.4 ps at FF (all pass; top-route-5 with slice-route-6 read 109.0 ps at SS) | `make flat-timing`, top-route-7 with slice-route-8 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-8); top passes in signoff (top-route-7); top-route-5 read 1.29% VDD, 1.17% VSS | slice-route-8, top-route-7 |
+| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 10.14 mV at `g_slice[4].u_slice/clkbuf_macro_7`, 9.03 mV of it from the top; VSS 9.58 mV (both pass; top-route-5 with slice-route-6 read 11.50 mV on VDD) | `make clock-ir`, top-route-7 with slice-route-8 |
 | virus power | | slice 70.6 mW (slice-route-8; SRAMs at their estimate); top 440.2 mW in all, each slice counted at 70.78 mW (slice-route-6) | slice-route-8, top-route-5 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-8) and the top's (top-route-5) every run also passes on the
+(slice-route-8) and the top's (top-route-7) every run also passes on the
 synthesized and the final netlist from three random starts and from all ones,
 memory BIST through the TAP among them. At the slice level coverage is 99.8% of
 lines and 99.6% of branches, and the benches catch 26 of 30 mutants and 15 of 20
-in control logic (slice-route-8); the top's run (top-route-5) passes the same
+in control logic (slice-route-8); the top's run (top-route-7) passes the same
 bars and its gate-level runs. The model's 35 tests pass.
 
 ## RTL freeze
@@ -127,27 +134,29 @@ Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond thos
   column's pins was 1.13 ns, which the slice's views of then (no transition
   limit on their inputs) timed optimistically, and flat setup read -134.8
   ps. The views now time those inputs at 100 ps and carry that limit
-  (3ec4e54), so the top's repair buffers the bus; no top built on such views
-  has yet been through flat timing (top-route-6 was cut off before its GDS,
-  top-route-7 had not finished). In top-route-7 one bit, `beat_data[449]`,
-  missed setup to slices 5 and 2 by 34.9 ps after the first ECO round: each
-  round's setup repair read the path as met (+30.1 ps) with its estimated
-  parasitics, and the extraction after the route read it about 65 ps worse.
-  That difference was not traced to a cause. A repair of the beat bus as a
+  (3ec4e54), so the top's repair buffers the bus. In top-route-7 one bit,
+  `beat_data[449]`, misses setup to slices 5 and 2 (-28.3 ps in signoff,
+  -22.2 ps flat): each ECO round's setup repair read the path as met (+30.1
+  ps) with its estimated parasitics, and the extraction after the route read
+  it worse by about 65 ps and 58 ps. That difference was not traced to a
+  cause. One slice input, `g_slice[4].u_slice/beat_data[11]`, sees 102.4 ps of
+  slew against the view's 100 ps (`electrical`). A repair of the beat bus as a
   buffered tree is the next step; it was not made.
-- Flat skew at SS (109.0 ps) and the clock-cell IR on VDD (11.50 mV) failed
-  on the built pair top-route-5 and slice-route-6. The top's registers
-  `mbist_fail_bits[32]` to `[47]` were the latest; a far leaf now gets a
-  driver of its own or is fed a level up (e49d6a5). In top-route-7 the first
-  ECO round's trim estimated the spread over both levels at 83.4 ps at SS;
-  `make flat-timing` and `make clock-ir` have not run on a pair built at the
-  current commit.
+- Flat hold at FF fails on the ingress ports (-11.6 ps, `s_axis_tdata[337]`
+  to `ingress_data[337]_reg`, top-route-7): in the flat session the ports'
+  input budget is taken at the mean clock arrival over the registers of both
+  levels (309.1 ps at FF), while the top's ingress registers are clocked at
+  387.0 ps. The top's own signoff, timed on the slice's views, passes hold.
+  No fix was made.
 - `make signoff` from an empty build folder (top-route-7) took 1 hour 37
   minutes for the slice to its GDS and views, 17 minutes for the slice's
-  `signoff run` beside the top's flow, and more than 4 hours for the top's
-  stages at 12 threads, most of it in the two ECO rounds, whose routes
+  `signoff run` beside the top's flow, about 4 hours 30 minutes for the
+  top's stages at 12 threads, most of it in the two ECO rounds, whose routes
   stopped on pins without access (DRT-1231) and started again with more
-  wires cleared (116 minutes for the first round).
+  wires cleared (116 and 93 minutes), and about 50 minutes for the top's
+  `signoff run` at twelve jobs. Our own checks were run beside it by hand in
+  the same build folder (`make targets scan-flush-top flat-timing clock-ir`,
+  and `scan-flush-slice reset-x` after the slice).
 - The trunk's band is held by soft placement blockages and its buffers have no
   straps of their own (hard blockages take the rows away, and the legality
   check then finds the taps and the trunk outside any row).
