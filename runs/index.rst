@@ -229,10 +229,11 @@ estimate.
      - 99be9b8, eed3b42
      - rga_top
      - ``make signoff`` from an empty build folder on slice-route-8, 12
-       threads; two ECO rounds, GDS
-     - -28.3
+       threads; two ECO rounds, GDS, full signoff (FAIL: electrical; open:
+       slack)
+     - -28.3 (signoff -28.3; flat -22.2)
      - -51.4
-     - +11.8
+     - +11.8 (signoff +12.3; flat -11.6 at FF)
      - 0
      - 0
      - 30,328 cells

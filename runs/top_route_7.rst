@@ -122,16 +122,25 @@ build folder (``make targets scan-flush-top``):
   9.03 mV from the top); on VSS ``g_slice[1].u_slice/clkbuf_macro_7``, 9.58
   mV; limit 11.2 mV: PASS.
 
-The top's ``signoff run --record`` (twelve jobs), as far as it had reported
-when this record was written (47 minutes in): slack OPEN, 35 of 36 items
-(setup -28.3 ps at SS, ``beat_data[449]_reg/QN`` to
+The top's ``signoff run --record`` (twelve jobs, 64 minutes): **SIGNOFF FAIL
+rga_top**, 27 passed; failed: electrical; open: slack. Slack, 35 of 36 items:
+setup -28.3 ps at SS (``beat_data[449]_reg/QN`` to
 ``g_slice[5].u_slice/beat_data[449]``, 2 of 13,061 endpoints, listed in
-``signoff/pending``); electrical FAIL, 11 of 13 items (slew 102.4 ps at
-``g_slice[4].u_slice/beat_data[11]`` against 100 ps, func and shift at SS,
-not listed when the run started; now in ``signoff/pending``); pass: lock,
-size, equiv, structure, design, bench (16 of 16), coverage, gatesim (24 of
-24), crossings, rtl, mutants, placement, lvs, grid, power, macros, drc (the
-tool's sampled windows), ir, parasitics, corners. The run's pending file
-lacked the ``rga_top:levels`` row of top-route-5 and held the slack row.
+``signoff/pending`` before the run), hold +12.3 ps at FF. Electrical, 11 of
+13 items: slew 102.4 ps at ``g_slice[4].u_slice/beat_data[11]`` against the
+view's 100 ps, func and shift at SS; it was not listed when the run started
+and is now in ``signoff/pending``. IR drop 1.29% (9.03 mV) on VDD and 1.17%
+(8.19 mV) on VSS against the specification's 1.3%; virus power 438.7 mW.
+Pass: lock, size, equiv, structure, design, bench (16 of 16), coverage,
+gatesim (24 of 24), crossings, rtl, mutants, placement, lvs, grid, power,
+macros, drc (the tool's sampled windows), ir, parasitics, corners,
+constrained, clocks, exceptions, sdc, routing, levels (the slice's run,
+slice-route-8, is PASS), goals. The run's pending file lacked the
+``rga_top:levels`` row of top-route-5 and held the slack row. Figures in
+runs/signoff.csv.
 
 .. image:: top_route_7.png
+
+Power and IR maps of this run and of slice-route-8 (``make maps`` on the two
+``signoff run`` folders): ``top_power.png``, ``top_ir.png``,
+``slice_power.png``, ``slice_ir.png``.
