@@ -18,11 +18,11 @@ The block is not signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
 eed3b42 rebuilt both levels from an empty build folder (runs slice-route-8
 and top-route-7). The slice reads SIGNOFF PASS in its full recorded
 `signoff run`: setup +13.6 ps, hold +12.3 ps, IR drop 0.16% on VDD and 0.20%
-on VSS, and our scan flush and four-state reset run pass on it.The top of
+on VSS, and our scan flush and four-state reset run pass on it. The top of
 that run (top-route-7) was built to its GDS: after its two ECO rounds one bit
 of the beat bus, `beat_data[449]` to slices 5 and 2, misses setup by 28.3 ps
 in the flow's extraction (every other endpoint +8.5 ps or more), hold +11.8
-ps. Our scan flush through its 28 chains and the targets pass on it.Its full
+ps. Our scan flush through its 28 chains and the targets pass on it. Its full
 `signoff run --record` (twelve jobs) reads SIGNOFF FAIL: 27 checks pass
 (hold +12.3 ps, IR 1.29% on VDD and 1.17% on VSS, DRC, LVS, gatesim, bench,
 coverage, mutants, levels), slack is open on that bit (-28.3 ps at SS,
