@@ -280,35 +280,39 @@ $(TOP)/4_1_trunk.odb: $(TOP)/trunk.sha256
 	env THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) $(rga_top_cts) $(call run_openroad,$(SCRIPTS)/trunk.tcl)
 	@grep '^TRUNK' $@.log
 
-$(eval $(call stamp,$(TOP)/grt.sha256,$(TOP)/4_1_trunk.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_route)))
+# The top's route and ECO stages run their scripts through top_stage.tcl,
+# which adds the top's options to global routing, repair_design and
+# read_spef (rga_top_stage).
+TOP_STAGE := $(SCRIPTS)/top_stage.tcl
+$(eval $(call stamp,$(TOP)/grt.sha256,$(TOP)/4_1_trunk.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(TOP_STAGE) $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_route) $(rga_top_stage)))
 $(TOP)/5_1_grt.odb: $(TOP)/grt.sha256
 	env ROUTE_STAGE=global ROUTE_INPUT=4_1_trunk DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
-	  $(call run_openroad,$(SCRIPTS)/route.tcl)
+	  $(rga_top_stage) TOP_STAGE_SCRIPT=route.tcl $(call run_openroad,$(TOP_STAGE))
 	@grep -E '^(tns|wns|worst slack)|overflow' $@.log | tail -8
 
-$(eval $(call stamp,$(TOP)/drt.sha256,$(TOP)/5_1_grt.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_route)))
+$(eval $(call stamp,$(TOP)/drt.sha256,$(TOP)/5_1_grt.odb $(TOP_SDC) $(SCRIPTS)/route.tcl $(TOP_STAGE) $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_route) $(rga_top_stage)))
 $(TOP)/5_2_route.odb: $(TOP)/drt.sha256
 	env ROUTE_STAGE=detail DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(rga_top_place) $(rga_top_cts) $(rga_top_route) \
-	  $(call run_openroad,$(SCRIPTS)/route.tcl)
+	  $(rga_top_stage) TOP_STAGE_SCRIPT=route.tcl $(call run_openroad,$(TOP_STAGE))
 	@grep -E '^(tns|wns|worst slack)|Total number of violations' $@.log | tail -8
 
 # At the top, the first ECO round also balances the trunk and the top's
 # delay chain again on the routed parasitics (trunk_trim.tcl).
-$(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/trunk_trim.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco)))
+$(eval $(call stamp,$(TOP)/eco.sha256,$(TOP)/5_2_route.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(TOP_STAGE) $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/trunk_trim.tcl $(SLICE)/rga_slice_SS.latency $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_stage)))
 $(TOP)/5_3_eco.odb: $(TOP)/eco.sha256
 	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) \
 	  TRUNK_TRIM=$(SCRIPTS)/trunk_trim.tcl SLICE_LATENCY_FILE=$(SLICE)/rga_slice_SS.latency \
-	  ECO_IN=5_2_route ECO_OUT=5_3_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	  ECO_IN=5_2_route ECO_OUT=5_3_eco $(rga_top_stage) TOP_STAGE_SCRIPT=eco.tcl $(call run_openroad,$(TOP_STAGE))
 	@grep -E -A2 '^(ECO|TRIM)' $@.log | tail -16
 
 # The top's second ECO round repairs setup without removing buffers (eco.tcl,
 # ECO_SETUP_ARGS). It is set here and not in flow/rga_top.mk, whose content
 # the top's floorplan stamp reads.
 rga_top_eco2 := ECO_SETUP_ARGS=-skip_buffer_removal
-$(eval $(call stamp,$(TOP)/eco2.sha256,$(TOP)/5_3_eco.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2)))
+$(eval $(call stamp,$(TOP)/eco2.sha256,$(TOP)/5_3_eco.odb $(TOP_SDC) $(SCRIPTS)/eco.tcl $(TOP_STAGE) $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2) $(rga_top_stage)))
 $(TOP)/5_4_eco.odb: $(TOP)/eco2.sha256
 	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_cts) $(rga_top_eco) $(rga_top_eco2) \
-	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(call run_openroad,$(SCRIPTS)/eco.tcl)
+	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(rga_top_stage) TOP_STAGE_SCRIPT=eco.tcl $(call run_openroad,$(TOP_STAGE))
 	@grep -E -A2 '^ECO' $@.log | tail -12
 
 $(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_4_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))

@@ -81,10 +81,44 @@ foreach slice $slices {
 result [expr {[llength $slice_names] == $::env(SLICES)}] \
   "link: [llength $slice_names] slices linked flat, $::env(SLICES) expected"
 
+# PORT REFERENCE
+# The top's SDC counts port delays from the register nearest the mean clock
+# arrival, which with the slices linked flat would take in the slices'
+# registers as well. The session takes instead the reference pin that the
+# top's sign-off chose at this corner in function mode, from the constraints
+# that sign-off wrote out, and hands it to the SDC (PORT_REFERENCE_<clock>).
+set effective_sdc $top_dir/timing/func/$corner/effective.sdc
+if {![file readable $effective_sdc]} {
+  result 0 "port reference: missing $effective_sdc"
+  finish
+}
+set references [dict create]
+set handle [open $effective_sdc]
+foreach line [split [read $handle] "\n"] {
+  if {![string match set_input_delay* $line] && ![string match set_output_delay* $line]} continue
+  if {![regexp {\-clock \[get_clocks \{(\S+)\}\]} $line -> clock]} continue
+  # The resets' zero input delays start at the clock's source and name no pin.
+  if {[regexp {\-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> pin]} {
+    dict lappend references $clock $pin
+  }
+}
+close $handle
+foreach clock {clk tck} {
+  set pins [lsort -unique [expr {[dict exists $references $clock] ? [dict get $references $clock] : {}}]]
+  if {[llength $pins] != 1} {
+    result 0 "port reference: [llength $pins] reference pins for $clock in $effective_sdc, one expected $pins"
+    continue
+  }
+  set ::env(PORT_REFERENCE_$clock) [lindex $pins 0]
+  puts "  port delays of $clock count from [lindex $pins 0] (top sign-off, func, $corner)"
+}
+if {$failures} {
+  finish
+}
+
 # CONSTRAINTS AND PARASITICS
 # The SDC is read before the SPEF, because a load set after read_spef is not
-# seen until the parasitics are read again. With the tree built, the port
-# delays count from the mean clock arrival at the registers.
+# seen until the parasitics are read again.
 set ::env(SIGNOFF_MODE) func
 set clock_tree_built 1
 read_sdc $sdc

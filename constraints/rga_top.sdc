@@ -21,6 +21,21 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The slice's timing views are written by write_timing_model from a session
+# with the slice's own derates, so their delay arcs (clock to output) hold
+# late-derated delays: at FF the view gives 214.4 ps from clk to
+# read_data[38], where flat timing reads 194.6 ps early, 204.8 ps without derates
+# (top-route-7 on slice-route-8). Derated again at the top, early 0.95 made
+# the view's hold 10% optimistic against flat timing, and late 1.05 its
+# setup 5% pessimistic. The views' arcs therefore take 1.0 late and
+# 0.95 / 1.05 early, which gives their delays the same derates as the
+# slice's own cells. Their setup and hold checks are not derated.
+set slice_views [get_lib_cells -quiet */rga_slice]
+if {[llength $slice_views]} {
+  set_timing_derate -late 1.0 -cell_delay $slice_views
+  set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay $slice_views
+}
+
 # The macros have only a typical view. They are seen only when the slices are
 # read flat, so the derate is set where they are present.
 set typical_only [get_lib_cells -quiet {*/fakeram_256x128 */fakeregfile_128x64}]
@@ -43,9 +58,29 @@ if {![info exists ::env(TIMING_VIEW)]} {
 }
 set_load 10 [all_outputs]
 
+# PORT REFERENCE
+# The port delays count from the clock pin of the top's register whose
+# arrival is nearest the mean over the top's registers (at_mean_arrival).
+# With the slices linked flat, that mean would take in the slices' registers
+# too: at FF it fell 78 ps before the top's ingress registers, and flat timing
+# read hold misses on s_axis_tdata that the top's sign-off, with the same
+# SDC, did not (run record top-route-7). A flat session therefore names the
+# top sign-off's own reference pin for a clock in PORT_REFERENCE_<clock>,
+# so that both sessions time the ports against the same register.
 source /opt/signoff/sdc.tcl
-set clk_edge [at_mean_arrival clk]
-set tck_edge [at_mean_arrival tck]
+proc port_reference {clock} {
+  set name PORT_REFERENCE_$clock
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set pin [get_pins -quiet $::env($name)]
+    if {[llength $pin] != 1} {
+      error "$name names no single pin: $::env($name)"
+    }
+    return [list -clock $clock -reference_pin $pin]
+  }
+  return [at_mean_arrival $clock]
+}
+set clk_edge [port_reference clk]
+set tck_edge [port_reference tck]
 
 # Every port takes 40% of its clock in shift mode.
 set shift_budget [expr {0.4 * $period}]

@@ -96,8 +96,11 @@ exits non-zero on a failure, on a missing file and on an input it cannot read.
    * - ``flat-timing``
      - links both levels' final netlists with each copy's SPEF in one session a
        corner (SS, FF); setup and hold across the hierarchy, clock insertion delay at
-       every register (600 ps) and skew (100 ps)
-     - a missing SPEF, a SPEF with nets left out, a broken link, lowered limits
+       every register (600 ps) and skew (100 ps); the port delays count from the
+       reference pin that the top's sign-off chose at that corner, read from the
+       constraints it wrote out
+     - a missing SPEF, a SPEF with nets left out, a broken link, lowered limits, a
+       sign-off folder without its written constraints
    * - ``clock-ir``
      - static drop at every clock buffer and clock gate on each supply net, the
        slice's own drop plus the top's drop at that copy's worst pin of the same
