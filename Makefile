@@ -38,7 +38,7 @@ SIGNOFF_FLAGS ?=
 
 
 .PHONY: cts-slice grt-slice route-slice eco-slice eco-top final-slice place-top cts-top grt-top route-top final-top
-.PHONY: maps handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
+.PHONY: maps congestion-top handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
 .PHONY: help ci test-model function-slice function-top early-slice early-top synth-slice floorplan-slice gpl-slice place-slice abstract-slice synth-top floorplan-top clean-flow FORCE
 
 help:
@@ -433,3 +433,12 @@ TOP_IR_RUN ?= build/signoff/rga_top
 maps:
 	$(PYTHON) flow/scripts/maps.py build/signoff/rga_slice --power-map runs/slice_power.png --ir-map runs/slice_ir.png
 	$(PYTHON) flow/scripts/maps.py $(TOP_IR_RUN) --bin 4 --scale 2 --power-map runs/top_power.png --ir-map runs/top_ir.png
+
+# ROUTING TRACK USAGE
+# The top's routed wires against its tracks, in 5 um bins, as a picture kept
+# with the run records, and the usage of each layer over the spine strip: from
+# the west strip's edge (120 um) to the die's east edge, between the north
+# row of slices (from 193.73 um) and the south row (to 153.0 um).
+SPINE_BOX := 120 153.0 589.68 193.73
+congestion-top: $(TOP)/final.odb
+	$(PYTHON) flow/scripts/congestion_map.py $(TOP)/final.def --scale 4 --box "$(SPINE_BOX)" --image runs/top_congestion.png
