@@ -24,15 +24,16 @@ set_timing_derate -late 1.05 -net_delay
 # The slice's timing views are written by write_timing_model from a session
 # with the slice's own derates, so their delay arcs (clock to output) hold
 # late-derated delays: at FF the view gives 214.4 ps from clk to
-# read_data[38], where flat timing reads 194.6 ps early, 204.8 ps without derates
-# (top-route-7 on slice-route-8). Derated again at the top, early 0.95 made
-# the view's hold 10% optimistic against flat timing, and late 1.05 its
-# setup 5% pessimistic. The views' arcs therefore take 1.0 late and
-# 0.95 / 1.05 early, which gives their delays the same derates as the
-# slice's own cells. Their setup and hold checks are not derated.
+# read_data[38], where flat timing reads 194.6 ps early, 204.8 ps without
+# derates (top-route-7 on slice-route-8). Derated again at the top by 0.95
+# early, the view's hold was 10% optimistic against flat timing, so the
+# views' arcs take 0.95 / 1.05 early, which gives them the same early derate
+# as the slice's own cells. Late they keep the top's 1.05, which counts the
+# derate twice (5% pessimistic at SS): sign-off's sdc check wants a late
+# derate of at least 5% on every cell, the views included (it failed a late
+# 1.0 on the views). Their setup and hold checks are not derated.
 set slice_views [get_lib_cells -quiet */rga_slice]
 if {[llength $slice_views]} {
-  set_timing_derate -late 1.0 -cell_delay $slice_views
   set_timing_derate -early [expr {0.95 / 1.05}] -cell_delay $slice_views
 }
 
