@@ -315,9 +315,19 @@ $(TOP)/5_4_eco.odb: $(TOP)/eco2.sha256
 	  ECO_IN=5_3_eco ECO_OUT=5_4_eco $(rga_top_stage) TOP_STAGE_SCRIPT=eco.tcl $(call run_openroad,$(TOP_STAGE))
 	@grep -E -A2 '^ECO' $@.log | tail -12
 
-$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_4_eco.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+# ROUTE REPAIR
+# The second ECO round's route can end with violations, which it does not
+# count as a failure (top-route-8: 362). drc_repair.tcl clears the wires
+# around them and routes again, and stops if any remain.
+$(eval $(call stamp,$(TOP)/repair_route.sha256,$(TOP)/5_4_eco.odb $(TOP_SDC) $(SCRIPTS)/drc_repair.tcl $(SCRIPTS)/via_rc.tcl $(SETTINGS),$(rga_top_repair)))
+$(TOP)/5_5_repair.odb: $(TOP)/repair_route.sha256
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_repair) \
+	  REPAIR_IN=5_4_eco REPAIR_OUT=5_5_repair REPAIR_REPORT=5_4_eco.drc.rpt $(call run_openroad,$(SCRIPTS)/drc_repair.tcl)
+	@grep -E '^REPAIR' $@.log
+
+$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_5_repair.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
-	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 $(call run_openroad,$(SCRIPTS)/finish.tcl)
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 FINISH_IN=5_5_repair $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
 
 $(eval $(call stamp,$(TOP)/gds.sha256,$(TOP)/final.odb $(SLICE)/final.gds $(SCRIPTS)/gds.sh,$(CELL_GDS)))

@@ -129,3 +129,10 @@ rga_top_eco := \
   ECO_SKEW_BUFFER=BUFx2_ASAP7_75t_SL \
   ECO_SKEW_DELAY=15 \
   ECO_SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+
+# ROUTE REPAIR
+# The wires of every net that a violation names, and of every net of a cell
+# within 2 um of one, are routed again, three rounds at most.
+rga_top_repair := \
+  REPAIR_REACH=2 \
+  REPAIR_ROUNDS=3

@@ -1,6 +1,9 @@
 source [file dirname [info script]]/libraries.tcl
 
-read_db $::env(OUT_DIR)/5_4_eco.odb
+# FINISH_IN names the routed database, by default the second ECO round's; the
+# top's goes through its route repair first.
+set finish_in [expr {[info exists ::env(FINISH_IN)] ? $::env(FINISH_IN) : "5_4_eco"}]
+read_db $::env(OUT_DIR)/$finish_in.odb
 
 # FINAL VIEWS
 write_db $::env(OUT_DIR)/final.odb
