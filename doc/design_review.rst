@@ -95,7 +95,12 @@ gives what the named run showed at the commit recorded in the run table.
      - serious
      - 40 um spine, one launch stage at the west end, scan and BIST status by the
        channels.
-     - top global route (not run yet)
+     - the top's global route, with no overflow in every top run of the run
+       table (top-route-1 to top-route-8), and ``make congestion-top`` on the
+       routed top: over the spine strip in top-route-8, M4 33.6% of its tracks
+       on average and 78.4% in the fullest 5 um bin, M6 36.4% and 69.1%, the
+       horizontal layers together 28.1% and 52.5% (picture
+       ``runs/top_congestion.png``)
    * - R13
      - The longest clock route to a slice pin is about 0.8 mm, so insertion exceeds
        600 ps.

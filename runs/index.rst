@@ -237,6 +237,18 @@ estimate.
      - 0
      - 0
      - 30,328 cells
+   * - `top-route-8 <top_route_8.rst>`_
+     - d06427f, bbc4691, 34a8b1f
+     - rga_top
+     - from synthesis on slice-route-8, 12 threads, resistance-aware global
+       routing for the critical nets; two ECO rounds, route repair, GDS, full
+       signoff with the SDC of bbc4691 (PASS)
+     - +3.27 (signoff +3.3; flat +8.2)
+     - 0
+     - +7.84 (signoff +7.8; flat +2.7 at FF)
+     - 0
+     - 0
+     - 30,655 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.

@@ -14,61 +14,59 @@ window banks and four grid banks, 48 macros in all.
 The routed grid slice (run slice-route-8): grid banks against the far edge,
 window banks by the beat input registers, cells and fill in light blue.
 
-The block is not signed off. `make signoff SIGNOFF_FLAGS=--record` at commit
-eed3b42 rebuilt both levels from an empty build folder (runs slice-route-8
-and top-route-7). The slice reads SIGNOFF PASS in its full recorded
-`signoff run`: setup +13.6 ps, hold +12.3 ps, IR drop 0.16% on VDD and 0.20%
-on VSS, and our scan flush and four-state reset run pass on it. The top of
-that run (top-route-7) was built to its GDS: after its two ECO rounds one bit
-of the beat bus, `beat_data[449]` to slices 5 and 2, misses setup by 28.3 ps
-in the flow's extraction (every other endpoint +8.5 ps or more), hold +11.8
-ps. Our scan flush through its 28 chains and the targets pass on it. Its full
-`signoff run --record` (twelve jobs) reads SIGNOFF FAIL: 27 checks pass
-(hold +12.3 ps, IR 1.29% on VDD and 1.17% on VSS, DRC, LVS, gatesim, bench,
-coverage, mutants, levels), slack is open on that bit (-28.3 ps at SS,
-listed in `signoff/pending`) and `electrical` fails on one slice input,
-`g_slice[4].u_slice/beat_data[11]`, at 102.4 ps of slew against the view's
-100 ps (listed after the run). Our flat timing across the hierarchy passes insertion
-(582.9 ps) and skew (76.8 ps at SS, 67.4 ps at FF) and fails setup (-22.2 ps
-at SS, the same bit) and hold at FF (-11.6 ps on the ingress ports); the IR
-drop at the clock cells summed over the levels passes (10.14 mV on VDD,
-9.58 mV on VSS, limit 11.2 mV).
+Both levels read SIGNOFF PASS in their full recorded `signoff run`. The slice
+(slice-route-8): 28 checks, setup +13.6 ps, hold +12.3 ps, IR drop 0.16% on
+VDD and 0.20% on VSS. The top (top-route-8, on slice-route-8): 29 checks,
+setup +3.3 ps at SS (`beat_data[456]` to slice 5), hold +7.8 ps at FF, IR drop
+1.29% on VDD and 1.17% on VSS against the specification's 1.3%, DRC, LVS,
+gatesim, bench, coverage, mutants and levels among them. `signoff/pending` is
+empty.
 
-The top of the previous record, top-route-5 (commit e723589, on slice-route-6),
-read SIGNOFF OPEN, open only on `levels`, and our own checks on it failed flat
-setup across the hierarchy (-134.8 ps at SS: the beat bus reached the far
-column's pins with 1.13 ns of transition, which the slice's views, then
-without a transition limit on their inputs, timed optimistically), flat skew
-at SS (109.0 ps against 100 ps) and IR at the clock cells on VDD (11.50 mV
-against 11.2 mV). The views now time the inputs at 100 ps and carry that
-limit (3ec4e54), and a far leaf of the top's tree gets its own driver
-(e49d6a5). `signoff/pending` lists every miss with its figure.
+The top of top-route-8 was built by `make signoff SIGNOFF_FLAGS=--record` at
+commit d06427f in a build folder that held slice-route-8 (whose stages did not
+run again; its `signoff run --record` read SIGNOFF PASS again beside the top's
+flow). Its route and ECO stages route the most critical nets first with
+resistance-aware layers, which took the beat bus off M2 and M3: the bit that
+missed setup by 28.3 ps in top-route-7 is met, and the top reads setup +3.3
+ps at SS, hold +7.8 ps at FF and at most 90.9 ps of slew at the slices' beat
+pins (limit 100 ps). Sign-off's `sdc` check failed that
+commit's late derate of 1.0 on the slice views, so the views take 1.05 late
+again (bbc4691), and the top's `signoff run --record` and our checks ran with
+that SDC on the same layout, started by hand with `make -o` on the built files;
+`make` would rebuild the top from its placement with it, which has not been
+run. The second ECO round left 362 route violations, which a new route repair
+stage cleared (34a8b1f). Our own checks on the pair pass: flat timing across
+the hierarchy (setup +8.2 ps at SS, hold +2.7 ps at FF, insertion 591.7 ps,
+skew 68.6 ps at SS and 73.9 ps at FF), scan flush through the 28 chains of the
+top and the 4 of the slice, the four-state reset run and the targets.
+The IR drop at the clock cells summed over the levels passes (10.14 mV on VDD
+at `g_slice[4].u_slice/clkbuf_macro_7`, 9.58 mV on VSS, limit 11.2 mV).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup +13.6 ps in signoff (slice-route-8); top: -28.3 ps in signoff (`beat_data[449]` to slice 5, top-route-7); flat -22.2 ps (same path, top-route-7 with slice-route-8) | slice-route-8, top-route-7 |
-| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-8); top: +12.3 ps in signoff (top-route-7); flat -11.6 ps at FF on the ingress ports (top-route-7 with slice-route-8) | slice-route-8, top-route-7 |
+| core clock at SS | 1,000 ps | slice: setup +13.6 ps in signoff (slice-route-8); top: +3.3 ps in signoff (top-route-8); flat +8.2 ps (top-route-8 with slice-route-8) | slice-route-8, top-route-8 |
+| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-8); top: +7.8 ps in signoff (top-route-8); flat +2.7 ps (top-route-8 with slice-route-8) | slice-route-8, top-route-8 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 41,832 (slice-route-8), top 30,328 (top-route-7); 281,320 in all (fill and taps aside) | `make targets`, top-route-7 |
-| SLVT share | at most 32% | slice 12.0%, top 2.7%, 11.0% of all cells | `make targets`, top-route-7 with slice-route-8 |
+| cells | about 240,000 in all | slice 41,832 (slice-route-8), top 30,655 (top-route-8); 281,647 in all (fill and taps aside) | `make targets`, top-route-8 |
+| SLVT share | at most 32% | slice 12.0%, top 2.8%, 11.0% of all cells | `make targets`, top-route-8 with slice-route-8 |
 | slice utilization | 54% at RTL freeze | 57.6% routed (slice-route-8) | `make targets` |
-| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-7 |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 582.9 ps at SS, skew 76.8 ps at SS and 67.4 ps at FF (all pass; top-route-5 with slice-route-6 read 109.0 ps at SS) | `make flat-timing`, top-route-7 with slice-route-8 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-8); top 1.29% VDD, 1.17% VSS (top-route-7) | slice-route-8, top-route-7 |
-| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 10.14 mV at `g_slice[4].u_slice/clkbuf_macro_7`, 9.03 mV of it from the top; VSS 9.58 mV (both pass; top-route-5 with slice-route-6 read 11.50 mV on VDD) | `make clock-ir`, top-route-7 with slice-route-8 |
-| virus power | | slice 70.6 mW (slice-route-8; SRAMs at their estimate); top 438.7 mW in all (top-route-7) | slice-route-8, top-route-7 |
+| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-8 |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 591.7 ps at SS, skew 68.6 ps at SS and 73.9 ps at FF (all pass) | `make flat-timing`, top-route-8 with slice-route-8 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-8); top 1.29% VDD, 1.17% VSS (top-route-8) | slice-route-8, top-route-8 |
+| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 10.14 mV at `g_slice[4].u_slice/clkbuf_macro_7`, 9.04 mV of it from the top; VSS 9.58 mV (both pass) | `make clock-ir`, top-route-8 with slice-route-8 |
+| virus power | | slice 70.6 mW (slice-route-8; SRAMs at their estimate); top 439.0 mW in all (top-route-8) | slice-route-8, top-route-8 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-8) and the top's (top-route-7) every run also passes on the
+(slice-route-8) and the top's (top-route-8) every run also passes on the
 synthesized and the final netlist from three random starts and from all ones,
 memory BIST through the TAP among them. At the slice level coverage is 99.8% of
 lines and 99.6% of branches, and the benches catch 26 of 30 mutants and 15 of 20
-in control logic (slice-route-8); the top's run (top-route-7) passes the same
+in control logic (slice-route-8); the top's run (top-route-8) passes the same
 bars and its gate-level runs. The model's 35 tests pass.
 
 ## RTL freeze
@@ -131,33 +129,45 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
 - The beat bus. Each `beat_data` bit is one top net from the west strip to
-  the same pin of all six slices. In top-route-5 its transition at the far
-  column's pins was 1.13 ns, which the slice's views of then (no transition
-  limit on their inputs) timed optimistically, and flat setup read -134.8
-  ps. The views now time those inputs at 100 ps and carry that limit
-  (3ec4e54), so the top's repair buffers the bus. In top-route-7 one bit,
-  `beat_data[449]`, misses setup to slices 5 and 2 (-28.3 ps in signoff,
-  -22.2 ps flat): each ECO round's setup repair read the path as met (+30.1
-  ps) with its estimated parasitics, and the extraction after the route read
-  it worse by about 65 ps and 58 ps. That difference was not traced to a
-  cause. One slice input, `g_slice[4].u_slice/beat_data[11]`, sees 102.4 ps of
-  slew against the view's 100 ps (`electrical`). A repair of the beat bus as a
-  buffered tree is the next step; it was not made.
-- Flat hold at FF fails on the ingress ports (-11.6 ps, `s_axis_tdata[337]`
-  to `ingress_data[337]_reg`, top-route-7): in the flat session the ports'
-  input budget is taken at the mean clock arrival over the registers of both
-  levels (309.1 ps at FF), while the top's ingress registers are clocked at
-  387.0 ps. The top's own signoff, timed on the slice's views, passes hold.
-  No fix was made.
-- `make signoff` from an empty build folder (top-route-7) took 1 hour 37
-  minutes for the slice to its GDS and views, 17 minutes for the slice's
-  `signoff run` beside the top's flow, about 4 hours 30 minutes for the
-  top's stages at 12 threads, most of it in the two ECO rounds, whose routes
-  stopped on pins without access (DRT-1231) and started again with more
-  wires cleared (116 and 93 minutes), and 64 minutes for the top's
-  `signoff run` at twelve jobs. Our own checks were run beside it by hand in
-  the same build folder (`make targets scan-flush-top flat-timing clock-ir`,
-  and `scan-flush-slice reset-x` after the slice).
+  the same pin of all six slices. In top-route-7 one bit missed setup by 28.3
+  ps: the global router's layer assignment had put 49.3% of the bus's wires
+  on M2 and M3 (46 and 36 ohm/um) and 2.4% on M6 and M7, and one 102 um hop
+  between two buffers was routed 160 um long, mostly on M2 and M3, which the
+  ECO's estimate from placement did not foresee. The top's route and ECO
+  stages now route the 10% most critical nets first with resistance-aware
+  layers (`flow/scripts/top_stage.tcl`, d06427f): in top-route-8 the bus has
+  36.0% of its wires on M2 and M3 and 21.2% on M6 and M7, and its worst path
+  after detailed routing was -6.6 ps (top-route-7: -54.7 ps), repaired by the
+  first ECO round.
+- top-route-8's flow ran with the SDC of d06427f, which derated the slice
+  views' arcs 1.0 late; sign-off's `sdc` check wants 5% on every cell and
+  failed it, so bbc4691 gives the views 1.05 late again, and the top's
+  `signoff run` and our checks ran with that SDC on the same layout (the
+  make was stopped before its sign-off step, and both were started by hand
+  with `make -o` on the built files). `make` rebuilds the top from its
+  placement with the committed SDC; that run has not been made.
+- The second ECO round's route ended with 362 violations (top-route-8), which
+  `eco.tcl` does not count as a failure, since no net is open. A route
+  repair stage (`drc_repair.tcl`, 34a8b1f) now follows at the top and stops
+  if any remain; it cleared them in one round. The slice's ECO rounds have
+  no such stage (slice-route-8 ended with none).
+- `eco.tcl` reads the routed SPEF without `-corner` in a session with both
+  corners, which annotated the slow corner alone, so the slice's ECO rounds
+  repaired hold at FF without the routed parasitics (slice-route-8 passes
+  hold in sign-off, +12.3 ps). The top's stages read it for both corners
+  through `top_stage.tcl`; `eco.tcl` itself is unchanged until the slice is
+  built again.
+- An ECO round marks thousands of nets as changed for a few hundred new or
+  resized cells (top-route-8: 5,460 nets for about 500 cells), and each loses
+  its wires; the cause was not traced, and it sets the rounds' route time
+  (43 and 67 minutes here).
+- `make signoff` for top-route-8 ran in a build folder that held
+  slice-route-8 and top-route-7: the slice's stages did not run again, its
+  `signoff run` took 17 minutes beside the top's flow, and the top's stages
+  took about 3 hours 45 minutes at 12 threads (global route 15 minutes,
+  detailed route 42, ECO rounds 43 and 67, route repair 45). top-route-7,
+  from an empty folder, took 1 hour 37 minutes for the slice and about 4
+  hours 30 minutes for the top.
 - The trunk's band is held by soft placement blockages and its buffers have no
   straps of their own (hard blockages take the rows away, and the legality
   check then finds the taps and the trunk outside any row).
