@@ -128,17 +128,17 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
-- The beat bus. Each `beat_data` bit is one top net from the west strip to
-  the same pin of all six slices. In top-route-7 one bit missed setup by 28.3
-  ps: the global router's layer assignment had put 49.3% of the bus's wires
-  on M2 and M3 (46 and 36 ohm/um) and 2.4% on M6 and M7, and one 102 um hop
-  between two buffers was routed 160 um long, mostly on M2 and M3, which the
-  ECO's estimate from placement did not foresee. The top's route and ECO
-  stages now route the 10% most critical nets first with resistance-aware
-  layers (`flow/scripts/top_stage.tcl`, d06427f): in top-route-8 the bus has
-  36.0% of its wires on M2 and M3 and 21.2% on M6 and M7, and its worst path
-  after detailed routing was -6.6 ps (top-route-7: -54.7 ps), repaired by the
-  first ECO round.
+- The beat bus, met in top-route-8. Each `beat_data` bit is one top net from
+  the west strip to the same pin of all six slices. In top-route-7 one bit
+  missed setup by 28.3 ps: the global router's layer assignment had put
+  49.3% of the bus's wires on M2 and M3 (46 and 36 ohm/um) and 2.4% on M6
+  and M7, and one 102 um hop between two buffers was routed 160 um long,
+  mostly on M2 and M3, which the ECO's estimate from placement did not
+  foresee. The top's route and ECO stages now route the 10% most critical
+  nets first with resistance-aware layers (`flow/scripts/top_stage.tcl`,
+  d06427f): in top-route-8 the bus has 36.0% of its wires on M2 and M3 and
+  21.2% on M6 and M7, and its worst path after detailed routing was -6.6 ps
+  (top-route-7: -54.7 ps), repaired by the first ECO round.
 - top-route-8's flow ran with the SDC of d06427f, which derated the slice
   views' arcs 1.0 late; sign-off's `sdc` check wants 5% on every cell and
   failed it, so bbc4691 gives the views 1.05 late again, and the top's
