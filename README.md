@@ -158,9 +158,20 @@ Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond thos
   through `top_stage.tcl`; `eco.tcl` itself is unchanged until the slice is
   built again.
 - An ECO round marks thousands of nets as changed for a few hundred new or
-  resized cells (top-route-8: 5,460 nets for about 500 cells), and each loses
-  its wires; the cause was not traced, and it sets the rounds' route time
-  (43 and 67 minutes here).
+  resized cells, and each loses its wires. Traced on top-route-7's first ECO
+  round (a scratch session that read its `5_2_route.odb` and `5_3_eco.odb` and
+  repeated `eco.tcl`'s comparison, which gave the round's own count of 5,521
+  nets): 831 of them gained or lost a pin; the other 4,690 (151 clock nets
+  among them) kept the same pins and were marked only because a cell on them
+  had another pin reconnected (4,640) or was resized (76; a few both). Six of the 566
+  reconnected cells are slices, one or more of whose `beat_data` pins the
+  round's repair moved to a new buffer, and a slice's every signal net is then
+  marked; 255 are registers whose SI pin a hold buffer took over, which marks
+  their clock, scan enable and output nets too. `eco.tcl` compares whole
+  cells, not pins; marking only the nets whose pins changed, and those of
+  resized or moved cells, would leave about 910 nets to route (831 and 76) and
+  keep the 151 clock nets' wires. Not changed here, since a change to
+  `eco.tcl` rebuilds the slice from its ECO rounds.
 - `make signoff` for top-route-8 ran in a build folder that held
   slice-route-8 and top-route-7: the slice's stages did not run again, its
   `signoff run` took 17 minutes beside the top's flow, and the top's stages
