@@ -37,7 +37,7 @@ TOP_SIGNOFF_JOBS ?= $(SIGNOFF_JOBS)
 SIGNOFF_FLAGS ?=
 
 
-.PHONY: cts-slice grt-slice route-slice eco-slice eco-top vt-top final-slice place-top cts-top grt-top route-top final-top
+.PHONY: cts-slice grt-slice route-slice eco-slice eco-top slew-top vt-top final-slice place-top cts-top grt-top route-top final-top
 .PHONY: maps congestion-top handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
 .PHONY: help ci test-model function-slice function-top early-slice early-top synth-slice floorplan-slice gpl-slice place-slice abstract-slice synth-top floorplan-top clean-flow FORCE
 
@@ -325,6 +325,17 @@ $(TOP)/5_5_repair.odb: $(TOP)/repair_route.sha256
 	  REPAIR_IN=5_4_eco REPAIR_OUT=5_5_repair REPAIR_REPORT=5_4_eco.drc.rpt $(call run_openroad,$(SCRIPTS)/drc_repair.tcl)
 	@grep -E '^REPAIR' $@.log
 
+# SLEW BUFFERS
+# A pin that the second ECO round's route left over the slew limit gets a
+# buffer halfway along its net, and only the split nets are routed again
+# (slew_fix.tcl); the stage fails if a pin stays over the limit.
+rga_top_slew := SLEW_BUFFER=BUFx6f_ASAP7_75t_L
+$(eval $(call stamp,$(TOP)/slew.sha256,$(TOP)/5_5_repair.odb $(TOP_SDC) $(SCRIPTS)/slew_fix.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS),$(rga_top_place) $(rga_top_slew)))
+$(TOP)/5_6_slew.odb: $(TOP)/slew.sha256
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_place) $(rga_top_slew) \
+	  SLEW_IN=5_5_repair SLEW_OUT=5_6_slew $(call run_openroad,$(SCRIPTS)/slew_fix.tcl)
+	@grep -E '^SLEW [0-9]+ (buffers|pins)' $@.log
+
 # THRESHOLD SWAP
 # The beat bus's last setup misses after the route repair are closed by
 # changing the cells of each path under the margin to their SLVT twins, which
@@ -332,15 +343,15 @@ $(TOP)/5_5_repair.odb: $(TOP)/repair_route.sha256
 # that takes hold below the margin is undone. Margins in ps. Set here and not
 # in flow/rga_top.mk, whose content the top's floorplan stamp reads.
 rga_top_vt := VT_SETUP_MARGIN=10 VT_HOLD_MARGIN=10 VT_MAX_CELLS=200
-$(eval $(call stamp,$(TOP)/vt.sha256,$(TOP)/5_5_repair.odb $(TOP_SDC) $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS),$(rga_top_vt)))
-$(TOP)/5_6_vt.odb: $(TOP)/vt.sha256
+$(eval $(call stamp,$(TOP)/vt.sha256,$(TOP)/5_6_slew.odb $(TOP_SDC) $(SCRIPTS)/vt_swap.tcl $(SCRIPTS)/via_rc.tcl $(SCRIPTS)/libraries.tcl $(SETTINGS),$(rga_top_vt)))
+$(TOP)/5_7_vt.odb: $(TOP)/vt.sha256
 	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) SDC_FILE=$(TOP_SDC) $(TOP_BLOCKS) $(FAST) $(TOP_FAST) $(rga_top_vt) \
-	  VT_IN=5_5_repair VT_OUT=5_6_vt $(call run_openroad,$(SCRIPTS)/vt_swap.tcl)
+	  VT_IN=5_6_slew VT_OUT=5_7_vt $(call run_openroad,$(SCRIPTS)/vt_swap.tcl)
 	@grep -E '^VT [0-9]+ cells' $@.log
 
-$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_6_vt.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
+$(eval $(call stamp,$(TOP)/finish.sha256,$(TOP)/5_7_vt.odb $(SCRIPTS)/finish.tcl $(SETTINGS),))
 $(TOP)/final.odb: $(TOP)/finish.sha256
-	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 FINISH_IN=5_6_vt $(call run_openroad,$(SCRIPTS)/finish.tcl)
+	env DESIGN=rga_top THREADS=$(TOP_THREADS) OUT_DIR=$(TOP) $(TOP_BLOCKS) WRITE_ABSTRACT=1 FINISH_IN=5_7_vt $(call run_openroad,$(SCRIPTS)/finish.tcl)
 	@grep '^FINAL' $@.log
 
 $(eval $(call stamp,$(TOP)/gds.sha256,$(TOP)/final.odb $(SLICE)/final.gds $(SCRIPTS)/gds.sh,$(CELL_GDS)))
@@ -396,7 +407,8 @@ cts-top: $(TOP)/4_cts.odb
 grt-top: $(TOP)/5_1_grt.odb
 route-top: $(TOP)/5_2_route.odb
 eco-top: $(TOP)/5_4_eco.odb
-vt-top: $(TOP)/5_6_vt.odb
+slew-top: $(TOP)/5_6_slew.odb
+vt-top: $(TOP)/5_7_vt.odb
 final-top: $(TOP)/final.gds $(TOP)/routed.png
 
 # CONTINUOUS INTEGRATION
