@@ -249,6 +249,18 @@ estimate.
      - 0
      - 0
      - 30,655 cells
+   * - `top-route-9 <top_route_9.rst>`_
+     - 9a22552, c3b586b, fddcffb
+     - rga_top
+     - make signoff from synthesis on slice-route-8, 12 threads; two ECO
+       rounds, route repair, new slew buffer and threshold swap stages, GDS,
+       full signoff (PASS)
+     - +12.40 (signoff +12.4; flat +18.2)
+     - 0
+     - +11.99 (signoff +12.0; flat +2.7 at FF)
+     - 0
+     - 0
+     - 30,624 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_.

@@ -14,59 +14,59 @@ window banks and four grid banks, 48 macros in all.
 The routed grid slice (run slice-route-8): grid banks against the far edge,
 window banks by the beat input registers, cells and fill in light blue.
 
-Both levels read SIGNOFF PASS in their full recorded `signoff run`. The slice
+Both levels read SIGNOFF PASS in their full recorded `signoff run`, made by
+`make signoff` at commit fddcffb (run record top-route-9). The slice
 (slice-route-8): 28 checks, setup +13.6 ps, hold +12.3 ps, IR drop 0.16% on
-VDD and 0.20% on VSS. The top (top-route-8, on slice-route-8): 29 checks,
-setup +3.3 ps at SS (`beat_data[456]` to slice 5), hold +7.8 ps at FF, IR drop
-1.29% on VDD and 1.17% on VSS against the specification's 1.3%, DRC, LVS,
+VDD and 0.20% on VSS. The top (top-route-9, on slice-route-8): 29 checks,
+setup +12.4 ps at SS (`beat_data[448]` to slice 5), hold +12.0 ps at FF, IR
+drop 1.29% on VDD and 1.17% on VSS against the specification's 1.3%, DRC, LVS,
 gatesim, bench, coverage, mutants and levels among them. `signoff/pending` is
 empty.
 
-The top of top-route-8 was built by `make signoff SIGNOFF_FLAGS=--record` at
-commit d06427f in a build folder that held slice-route-8 (whose stages did not
-run again; its `signoff run --record` read SIGNOFF PASS again beside the top's
-flow). Its route and ECO stages route the most critical nets first with
-resistance-aware layers, which took the beat bus off M2 and M3: the bit that
-missed setup by 28.3 ps in top-route-7 is met, and the top reads setup +3.3
-ps at SS, hold +7.8 ps at FF and at most 90.9 ps of slew at the slices' beat
-pins (limit 100 ps). Sign-off's `sdc` check failed that
-commit's late derate of 1.0 on the slice views, so the views take 1.05 late
-again (bbc4691), and the top's `signoff run --record` and our checks ran with
-that SDC on the same layout, started by hand with `make -o` on the built files;
-`make` would rebuild the top from its placement with it, which has not been
-run. The second ECO round left 362 route violations, which a new route repair
-stage cleared (34a8b1f). Our own checks on the pair pass: flat timing across
-the hierarchy (setup +8.2 ps at SS, hold +2.7 ps at FF, insertion 591.7 ps,
-skew 68.6 ps at SS and 73.9 ps at FF), scan flush through the 28 chains of the
-top and the 4 of the slice, the four-state reset run and the targets.
-The IR drop at the clock cells summed over the levels passes (10.14 mV on VDD
-at `g_slice[4].u_slice/clkbuf_macro_7`, 9.58 mV on VSS, limit 11.2 mV).
+top-route-9 was built by `make signoff SIGNOFF_FLAGS=--record` in a build
+folder that held slice-route-8 and top-route-8: the slice's stages were up to
+date by their content stamps and did not run again (its `signoff run
+--record` did, and read PASS); the top ran from synthesis. Its second ECO
+round left setup at -8.13 ps on two beat bus bits and one scan-out hop at
+339 ps of transition against the Liberty limit of 320 ps, which sign-off's
+electrical check failed on a first pass. Two stages were added after the
+route repair, and the same make was run again from there: a slew buffer
+stage (`slew_fix.tcl`, fddcffb) put one buffer on that hop and routed the two
+split nets again, and a threshold swap stage (`vt_swap.tcl`, c3b586b) changed
+14 cells on the two beat paths to their SLVT twins, which have the same
+outline and pins, for +12.40 ps with no wire moved. Our own checks on the
+pair pass: flat timing across the hierarchy (setup +18.2 ps at SS, hold
++2.7 ps at FF, insertion 594.8 ps, skew 69.5 ps at SS and 73.1 ps at FF),
+scan flush through the 28 chains of the top and the 4 of the slice, the
+four-state reset run and the targets. The IR drop at the clock cells summed
+over the levels passes (10.14 mV on VDD at
+`g_slice[4].u_slice/clkbuf_macro_7`, 9.58 mV on VSS, limit 11.2 mV).
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock at SS | 1,000 ps | slice: setup +13.6 ps in signoff (slice-route-8); top: +3.3 ps in signoff (top-route-8); flat +8.2 ps (top-route-8 with slice-route-8) | slice-route-8, top-route-8 |
-| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-8); top: +7.8 ps in signoff (top-route-8); flat +2.7 ps (top-route-8 with slice-route-8) | slice-route-8, top-route-8 |
+| core clock at SS | 1,000 ps | slice: setup +13.6 ps in signoff (slice-route-8); top: +12.4 ps in signoff (top-route-9); flat +18.2 ps (top-route-9 with slice-route-8) | slice-route-8, top-route-9 |
+| hold at FF | 0 | slice: +12.3 ps in signoff (slice-route-8); top: +12.0 ps in signoff (top-route-9); flat +2.7 ps (top-route-9 with slice-route-8) | slice-route-8, top-route-9 |
 | frame length | at most 8,300 cycles | 8,192 cycles (`FIGURE frame_cycles`) at SLICES = 6 | bench run workload |
-| cells | about 240,000 in all | slice 41,832 (slice-route-8), top 30,655 (top-route-8); 281,647 in all (fill and taps aside) | `make targets`, top-route-8 |
-| SLVT share | at most 32% | slice 12.0%, top 2.8%, 11.0% of all cells | `make targets`, top-route-8 with slice-route-8 |
+| cells | about 240,000 in all | slice 41,832 (slice-route-8), top 30,624 (top-route-9); 281,616 in all (fill and taps aside) | `make targets`, top-route-9 |
+| SLVT share | at most 32% | slice 12.0%, top 2.9%, 11.0% of all cells | `make targets`, top-route-9 with slice-route-8 |
 | slice utilization | 54% at RTL freeze | 57.6% routed (slice-route-8) | `make targets` |
-| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-8 |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 591.7 ps at SS, skew 68.6 ps at SS and 73.9 ps at FF (all pass) | `make flat-timing`, top-route-8 with slice-route-8 |
-| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-8); top 1.29% VDD, 1.17% VSS (top-route-8) | slice-route-8, top-route-8 |
-| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 10.14 mV at `g_slice[4].u_slice/clkbuf_macro_7`, 9.04 mV of it from the top; VSS 9.58 mV (both pass) | `make clock-ir`, top-route-8 with slice-route-8 |
-| virus power | | slice 70.6 mW (slice-route-8; SRAMs at their estimate); top 439.0 mW in all (top-route-8) | slice-route-8, top-route-8 |
+| top channels | at most 12 um | 10.01 um at the widest | `make targets`, top-route-9 |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 594.8 ps at SS (SRAM clock pins 596.7 ps), skew 69.5 ps at SS and 73.1 ps at FF (all pass) | `make flat-timing`, top-route-9 with slice-route-8 |
+| IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% VDD, 0.20% VSS (slice-route-8); top 1.29% VDD, 1.17% VSS (top-route-9) | slice-route-8, top-route-9 |
+| IR at clock cells, summed over the levels | 1.6% (11.2 mV) on each supply net | VDD 10.14 mV at `g_slice[4].u_slice/clkbuf_macro_7`, 9.03 mV of it from the top; VSS 9.58 mV (both pass) | `make clock-ir`, top-route-9 with slice-route-8 |
+| virus power | | slice 70.6 mW (slice-route-8; SRAMs at their estimate); top 438.9 mW in all (top-route-9) | slice-route-8, top-route-9 |
 | memory BIST through the TAP | every macro | passes on all 48 in RTL and in final-netlist simulation of both levels | bench runs mbist, mbist_stuck |
 
 ## Verification
 
 All twelve bench runs pass at both levels. In the slice's full `signoff run`
-(slice-route-8) and the top's (top-route-8) every run also passes on the
+(slice-route-8) and the top's (top-route-9) every run also passes on the
 synthesized and the final netlist from three random starts and from all ones,
 memory BIST through the TAP among them. At the slice level coverage is 99.8% of
 lines and 99.6% of branches, and the benches catch 26 of 30 mutants and 15 of 20
-in control logic (slice-route-8); the top's run (top-route-8) passes the same
+in control logic (slice-route-8); the top's run (top-route-9) passes the same
 bars and its gate-level runs. The model's 35 tests pass.
 
 ## RTL freeze
@@ -128,29 +128,33 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 
 Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond those:
 
-- The beat bus, met in top-route-8. Each `beat_data` bit is one top net from
-  the west strip to the same pin of all six slices. In top-route-7 one bit
-  missed setup by 28.3 ps: the global router's layer assignment had put
-  49.3% of the bus's wires on M2 and M3 (46 and 36 ohm/um) and 2.4% on M6
-  and M7, and one 102 um hop between two buffers was routed 160 um long,
-  mostly on M2 and M3, which the ECO's estimate from placement did not
-  foresee. The top's route and ECO stages now route the 10% most critical
+- The beat bus, met in top-route-8 and top-route-9. Each `beat_data` bit is
+  one top net from the west strip to the same pin of all six slices. In
+  top-route-7 one bit missed setup by 28.3 ps: the global router's layer
+  assignment had put 49.3% of the bus's wires on M2 and M3 (46 and 36 ohm/um)
+  and 2.4% on M6 and M7, and one 102 um hop between two buffers was routed 160
+  um long, mostly on M2 and M3, which the ECO's estimate from placement did
+  not foresee. The top's route and ECO stages now route the 10% most critical
   nets first with resistance-aware layers (`flow/scripts/top_stage.tcl`,
   d06427f): in top-route-8 the bus has 36.0% of its wires on M2 and M3 and
   21.2% on M6 and M7, and its worst path after detailed routing was -6.6 ps
-  (top-route-7: -54.7 ps), repaired by the first ECO round.
-- top-route-8's flow ran with the SDC of d06427f, which derated the slice
-  views' arcs 1.0 late; sign-off's `sdc` check wants 5% on every cell and
-  failed it, so bbc4691 gives the views 1.05 late again, and the top's
-  `signoff run` and our checks ran with that SDC on the same layout (the
-  make was stopped before its sign-off step, and both were started by hand
-  with `make -o` on the built files). `make` rebuilds the top from its
-  placement with the committed SDC; that run has not been made.
+  (top-route-7: -54.7 ps), repaired by the first ECO round. In top-route-9 the
+  second ECO round's repair estimated +30.0 ps before its route and read -8.13
+  ps after it (`beat_data[447]` to slice 5), on paths of six
+  buffers, three of which drive hops of 25 to 31 fF; the threshold swap stage
+  closed it. The gap between the ECO's placement estimate and the routed
+  figure on these hops stays.
 - The second ECO round's route ended with 362 violations (top-route-8), which
-  `eco.tcl` does not count as a failure, since no net is open. A route
-  repair stage (`drc_repair.tcl`, 34a8b1f) now follows at the top and stops
-  if any remain; it cleared them in one round. The slice's ECO rounds have
-  no such stage (slice-route-8 ended with none).
+  `eco.tcl` does not count as a failure, since no net is open. A route repair
+  stage (`drc_repair.tcl`, 34a8b1f) now follows at the top and stops if any
+  remain; it cleared them in one round. The slice's ECO rounds have no such
+  stage (slice-route-8 ended with none). In top-route-9 the second round's
+  route ended with none. That round also left one pin over the slew limit (339
+  ps against 320 ps, on a scan-out hop) although `eco.tcl` buffers the nets
+  still over the limit after its repair_design: the step added no buffer, and
+  why it did not see the pin was not traced. The slew buffer stage
+  (`slew_fix.tcl`, fddcffb) now follows the route repair at the top and fails
+  if a pin stays over the limit; the slice has no such stage.
 - `eco.tcl` reads the routed SPEF without `-corner` in a session with both
   corners, which annotated the slow corner alone, so the slice's ECO rounds
   repaired hold at FF without the routed parasitics (slice-route-8 passes
@@ -163,22 +167,24 @@ Every miss of `signoff` stands in `signoff/pending` with its figure. Beyond thos
   repeated `eco.tcl`'s comparison, which gave the round's own count of 5,521
   nets): 831 of them gained or lost a pin; the other 4,690 (151 clock nets
   among them) kept the same pins and were marked only because a cell on them
-  had another pin reconnected (4,640) or was resized (76; a few both). Six of the 566
-  reconnected cells are slices, one or more of whose `beat_data` pins the
-  round's repair moved to a new buffer, and a slice's every signal net is then
-  marked; 255 are registers whose SI pin a hold buffer took over, which marks
-  their clock, scan enable and output nets too. `eco.tcl` compares whole
+  had another pin reconnected (4,640) or was resized (76; a few both). Six of
+  the 566 reconnected cells are slices, one or more of whose `beat_data` pins
+  the round's repair moved to a new buffer, and a slice's every signal net is
+  then marked; 255 are registers whose SI pin a hold buffer took over, which
+  marks their clock, scan enable and output nets too. `eco.tcl` compares whole
   cells, not pins; marking only the nets whose pins changed, and those of
   resized or moved cells, would leave about 910 nets to route (831 and 76) and
   keep the 151 clock nets' wires. Not changed here, since a change to
   `eco.tcl` rebuilds the slice from its ECO rounds.
-- `make signoff` for top-route-8 ran in a build folder that held
-  slice-route-8 and top-route-7: the slice's stages did not run again, its
-  `signoff run` took 17 minutes beside the top's flow, and the top's stages
-  took about 3 hours 45 minutes at 12 threads (global route 15 minutes,
-  detailed route 42, ECO rounds 43 and 67, route repair 45). top-route-7,
-  from an empty folder, took 1 hour 37 minutes for the slice and about 4
-  hours 30 minutes for the top.
+- `make signoff` for top-route-9 ran in a build folder that held slice-route-8
+  and top-route-8: the slice's stages did not run again, its `signoff run`
+  took 14 to 18 minutes beside the top's flow, and the top's stages from
+  synthesis to the route repair took about 2 hours 15 minutes at 12 threads
+  (global route 13 minutes, detailed route 38, ECO rounds 38 and 35, route
+  repair 1), the slew buffer stage 30 minutes (its detailed route of two nets
+  passes over the whole die) and the top's `signoff run` 67. top-route-7, from
+  an empty folder, took 1 hour 37 minutes for the slice and about 4 hours 30
+  minutes for the top.
 - The trunk's band is held by soft placement blockages and its buffers have no
   straps of their own (hard blockages take the rows away, and the legality
   check then finds the taps and the trunk outside any row).
