@@ -105,9 +105,9 @@ $(SLICE)/3_2_scan.odb: $(SLICE)/scan.sha256
 	env OUT_DIR=$(SLICE) $(rga_slice_scan) $(call run_openroad,$(SCRIPTS)/scan.tcl)
 	@grep '^SCAN' $@.log
 
-$(eval $(call stamp,$(SLICE)/repair.sha256,$(SLICE)/3_2_scan.odb $(SLICE_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_slice_place) $(rga_slice_stage)))
+$(eval $(call stamp,$(SLICE)/repair.sha256,$(SLICE)/3_2_scan.odb $(SLICE_SDC) $(SCRIPTS)/place.tcl $(SETTINGS),$(rga_slice_place)))
 $(SLICE)/3_3_repair.odb: $(SLICE)/repair.sha256
-	env PLACE_STAGE=repair DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) $(rga_slice_stage) \
+	env PLACE_STAGE=repair DESIGN=rga_slice OUT_DIR=$(SLICE) SDC_FILE=$(SLICE_SDC) $(rga_slice_place) \
 	  $(call run_openroad,$(SCRIPTS)/place.tcl)
 	@grep -E '^(tns|wns|cells)' $@.log
 

@@ -46,13 +46,6 @@ rga_slice_place := \
   SIGNAL_LAYERS=M2-M6 \
   CLOCK_LAYERS=M4-M6
 
-# Repeaters at most 80 um apart from the placement's repair on, as at the
-# top: in slice-route-9 the ECO rounds estimated every path at +30.0 ps or
-# better before their route, and the beat_valid net to the 512 beat input
-# registers, one BUFx16f across the bank with 67 loads, read -13.78 ps routed.
-rga_slice_stage := \
-  REPAIR_DESIGN_ARGS="-max_wire_length 80"
-
 # SCAN
 # The scan_en tree is built after stitching (scan_enable_tree.tcl): leaf
 # buffers drive at most 24 SE pins each, and each level above at most 16
