@@ -38,7 +38,7 @@ SIGNOFF_FLAGS ?=
 
 
 .PHONY: cts-slice grt-slice route-slice eco-slice repair-slice slew-slice vt-slice eco-top slew-top vt-top final-slice place-top cts-top grt-top route-top final-top
-.PHONY: maps congestion-top handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
+.PHONY: maps congestion-top density-top handoff bumps-top bumps-check signoff signoff-slice signoff-top targets
 .PHONY: help ci test-model function-slice function-top early-slice early-top synth-slice floorplan-slice gpl-slice place-slice abstract-slice synth-top floorplan-top clean-flow FORCE
 
 help:
@@ -509,3 +509,11 @@ maps:
 SPINE_BOX := 60 158.36 545.40 199.12
 congestion-top: $(TOP)/final.odb
 	$(PYTHON) flow/scripts/congestion_map.py $(TOP)/final.def --scale 4 --box "$(SPINE_BOX)" --image runs/top_congestion.png
+
+# WIRING OF THE WHOLE DIE
+# The top's and the six slices' routed wires against their tracks, in 2.5 um
+# bins, with the slices' edges in white: the README's picture.
+DENSITY_IMAGE ?= runs/top_density.png
+density-top: $(TOP)/final.odb $(SLICE)/final.odb
+	$(PYTHON) flow/scripts/congestion_map.py $(TOP)/final.def --block rga_slice=$(SLICE)/final.def --outline \
+	  --bin 2.5 --scale 2 --box "$(SPINE_BOX)" --image $(DENSITY_IMAGE)

@@ -41,7 +41,9 @@ handoff-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/rga_top_$(cor
 # on the final database with the SS parasitics, so that it needs neither
 # SIGNOFF_MODE nor the sign-off helper. A second session reads the written
 # file back: it must give no error or warning and the same slack on every
-# path listed (mode_sdc.tcl).
+# path listed (mode_sdc.tcl). The two lists are compared sorted, since paths
+# of near-equal slack may come in another order (the top's shift mode, with
+# scan_en to some 5,000 SE pins, listed 7 of 2,697 paths a few lines apart).
 mode_sdc = env DESIGN=$(1) SIGNOFF_MODE=$(2) MODE_DB=$(3)/layout/final.odb SPEF=$(3)/parasitics/SS.spef \
   LIB_FILES="$(call corner_libs,SS)" MACRO_LIBS="$(MACRO_LIBS)" BLOCK_LIBS="$(4)" $(5) \
   $(OPENROAD) -threads $(HANDOFF_THREADS) $(SCRIPTS)/mode_sdc.tcl
@@ -55,7 +57,8 @@ $(HANDOFF_WORK)/$(1)/$(1)_$(2).sdc: $(HANDOFF_WORK)/$(1)/$(2).sdc.sha256
 	  > $$@.readback.log 2>&1 || { tail -20 $$@.readback.log; exit 1; }
 	@if grep -E '^\[?(Error|Warning|ERROR|WARNING)' $$@.readback.log | grep -v 'STA-1212\|^Warning 1212'; then \
 	  echo "HANDOFF FAIL $$@ read back with the messages above"; exit 1; fi
-	@cmp -s $$@.slack $$@.readback || { diff $$@.slack $$@.readback | head; \
+	@sort $$@.slack > $$@.slack.sorted && sort $$@.readback > $$@.readback.sorted
+	@cmp -s $$@.slack.sorted $$@.readback.sorted || { diff $$@.slack.sorted $$@.readback.sorted | head; \
 	  echo "HANDOFF FAIL $$@ read back with other slacks"; exit 1; }
 	@echo "HANDOFF $(1) $(2): $$$$(wc -l < $$@.slack) paths with the same slack read back"
 	mv $$@.written $$@

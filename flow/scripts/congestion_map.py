@@ -8,6 +8,12 @@ straps, blockages or pin access). The picture shows, per bin, the larger of
 the horizontal layers' and the vertical layers' combined usage. The summary
 gives the mean and peak usage of each layer inside an optional box, such as
 the top's spine strip.
+
+With --block MASTER=DEF, the routed wires of a hardened block's own DEF are
+added at each instance of that master in the top DEF (orientations N, S, FN
+and FS), so that the picture shows the whole die's wiring; the tracks of the
+top DEF stand for the block's, since both come from the same routing layers.
+With --outline, the blocks' edges are drawn in white.
 """
 import argparse
 import re
@@ -18,6 +24,7 @@ import numpy
 sys.path.insert(0, __import__("os").path.dirname(__file__))
 from maps import colour, write_png  # noqa: E402
 
+PLACEMENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:FIXED|PLACED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 SEGMENT = re.compile(r"(?:ROUTED|NEW)\s+(M\d)\s+(?:\S+\s+)?\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s*\(\s*(\S+)\s+(\S+)")
 
 
@@ -25,8 +32,9 @@ def fail(text):
     sys.exit(f"CONGESTION FAIL {text}")
 
 
-def read_def(path, layers):
+def read_def(path, layers, masters=()):
     units = None
+    placements = []
     die = None
     pitches = {}
     lengths = {layer: [] for layer in layers}
@@ -45,6 +53,11 @@ def read_def(path, layers):
                 start = int(fields[2])
                 # A layer may have several track sets (M2 has seven a row).
                 pitches.setdefault(layer, {}).setdefault(axis, set()).add((start, step))
+            elif masters and line.lstrip().startswith("- "):
+                match = PLACEMENT.match(line)
+                if match and match.group(2) in masters:
+                    name, master, x, y, orient = match.groups()
+                    placements.append((name, master, int(x), int(y), orient))
             elif line.startswith("NETS"):
                 break
         else:
@@ -68,7 +81,27 @@ def read_def(path, layers):
         fail(f"no UNITS or DIEAREA in {path}")
     if net_lines == 0:
         fail(f"empty NETS section in {path}")
-    return units, die, pitches, lengths
+    return units, die, pitches, lengths, placements
+
+
+def place_segments(segments, block_die, x, y, orient):
+    """The block's segments in the top's coordinates, for DEF orientations N, S, FN and FS."""
+    width = block_die[2] - block_die[0]
+    height = block_die[3] - block_die[1]
+    flip_x = orient in ("S", "FN")
+    flip_y = orient in ("S", "FS")
+    if orient not in ("N", "S", "FN", "FS"):
+        fail(f"orientation {orient} is not handled")
+    placed = []
+    for x0, y0, x1, y1 in segments:
+        x0, x1 = x0 - block_die[0], x1 - block_die[0]
+        y0, y1 = y0 - block_die[1], y1 - block_die[1]
+        if flip_x:
+            x0, x1 = width - x0, width - x1
+        if flip_y:
+            y0, y1 = height - y0, height - y1
+        placed.append((x0 + x, y0 + y, x1 + x, y1 + y))
+    return placed
 
 
 def accumulate(segments, horizontal, die, bin_dbu, shape):
@@ -113,11 +146,32 @@ def main():
     parser.add_argument("--horizontal", default="M2 M4 M6")
     parser.add_argument("--vertical", default="M3 M5 M7")
     parser.add_argument("--box", default="", help="x0 y0 x1 y1 in um, for the summary")
+    parser.add_argument("--block", action="append", default=[], help="MASTER=DEF of a hardened block")
+    parser.add_argument("--outline", action="store_true", help="draw the blocks' edges in white")
     args = parser.parse_args()
 
     horizontal = args.horizontal.split()
     vertical = args.vertical.split()
-    units, die, pitches, segments = read_def(args.def_file, horizontal + vertical)
+    blocks = {}
+    for entry in args.block:
+        if "=" not in entry:
+            fail(f"--block {entry} is not MASTER=DEF")
+        master, path = entry.split("=", 1)
+        blocks[master] = path
+    units, die, pitches, segments, placements = read_def(args.def_file, horizontal + vertical, tuple(blocks))
+    outlines = []
+    for master, path in blocks.items():
+        instances = [entry for entry in placements if entry[1] == master]
+        if not instances:
+            fail(f"no instance of {master} in {args.def_file}")
+        block_units, block_die, _, block_segments, _ = read_def(path, horizontal + vertical)
+        if block_units != units:
+            fail(f"{path} has {block_units} units a micron, {args.def_file} {units}")
+        for name, _, x, y, orient in instances:
+            for layer in horizontal + vertical:
+                segments[layer].extend(place_segments(block_segments[layer], block_die, x, y, orient))
+            outlines.append((x, y, x + block_die[2] - block_die[0], y + block_die[3] - block_die[1]))
+        print(f"CONGESTION {master}: wires of {path} added at {len(instances)} instances")
     bin_dbu = int(round(args.bin * units))
     width = die[2] - die[0]
     height = die[3] - die[1]
@@ -141,6 +195,19 @@ def main():
 
     pixels = colour(worst[::-1], 0.0, 1.0)
     pixels = numpy.repeat(numpy.repeat(pixels, args.scale, axis=0), args.scale, axis=1)
+    if args.outline:
+        scale = args.scale / bin_dbu
+        rows, columns = pixels.shape[:2]
+        for x0, y0, x1, y1 in outlines:
+            c0 = min(int((x0 - die[0]) * scale), columns - 1)
+            c1 = min(int((x1 - die[0]) * scale), columns - 1)
+            r0 = min(int(rows - 1 - (y1 - die[1]) * scale), rows - 1)
+            r1 = min(int(rows - 1 - (y0 - die[1]) * scale), rows - 1)
+            r0, r1 = max(r0, 0), max(r1, 0)
+            pixels[r0:r1 + 1, c0] = 255
+            pixels[r0:r1 + 1, c1] = 255
+            pixels[r0, c0:c1 + 1] = 255
+            pixels[r1, c0:c1 + 1] = 255
     write_png(args.image, pixels)
     print(f"CONGESTION {args.def_file}: {shape[1]} x {shape[0]} bins of {args.bin} um, "
           f"colour scale 0 (blue) to 100% (red) of the tracks, picture {args.image}")
