@@ -141,18 +141,44 @@ def scan_table(path, run, shift_mhz):
 
 # BUMPS
 # The bump lattice from the feed points that IR analysis uses, one mark a site.
+# Points less than half a pitch apart belong to one site, wherever the lattice
+# starts: binned at multiples of the pitch, a lattice from x = 50.07 um put
+# the two halves of every site in different columns.
+def bands(values, gap):
+    values = sorted(values)
+    groups = [[values[0]]]
+    for value in values[1:]:
+        if value - groups[-1][-1] > gap:
+            groups.append([])
+        groups[-1].append(value)
+    return [(group[0], group[-1]) for group in groups]
+
+
+def band_index(value, limits):
+    return next(index for index, (low, high) in enumerate(limits) if low <= value <= high)
+
+
 def bump_table(path, run, pitch):
     sources = tomllib.loads(Path(path).read_text())["power"]["sources"]
+    points = [(rail, layer, x, y) for rail, entries in sources.items() for layer, x, y in entries]
+    if not points:
+        fail(f"no feed points in {path}")
+    column_limits = bands([x for _, _, x, _ in points], pitch / 2)
+    row_limits = bands([y for _, _, _, y in points], pitch / 2)
+    for limits, axis in ((column_limits, "x"), (row_limits, "y")):
+        for low, high in limits:
+            if high - low > pitch / 2:
+                fail(f"feed points spread {high - low:.3f} um in {axis}, more than half the {pitch:g} um pitch")
+    clusters = defaultdict(list)
+    for rail, layer, x, y in points:
+        clusters[(band_index(x, column_limits), band_index(y, row_limits))].append((rail, layer, x, y))
     sites = {}
-    for rail, points in sources.items():
-        clusters = defaultdict(list)
-        for layer, x, y in points:
-            clusters[(int(x // pitch), int(y // pitch))].append((x, y))
-        for key, members in clusters.items():
-            if key in sites:
-                fail(f"bump site {key} on both {sites[key][0]} and {rail}")
-            centre = (sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
-            sites[key] = (rail, centre, layer)
+    for key, members in clusters.items():
+        rails = sorted({rail for rail, _, _, _ in members})
+        if len(rails) > 1:
+            fail(f"bump site {key} on both {' and '.join(rails)}")
+        centre = (sum(x for _, _, x, _ in members) / len(members), sum(y for _, _, _, y in members) / len(members))
+        sites[key] = (rails[0], centre, members[0][1])
     columns = sorted({key[0] for key in sites})
     rows = sorted({key[1] for key in sites}, reverse=True)
     column_x = {column: sum(sites[key][1][0] for key in sites if key[0] == column) /
