@@ -8,15 +8,12 @@ that holds the ingress parser, configuration, readout and TAP. The chip connects
 only to ``rga_top``: two AXI4-Stream ports, one core clock, a reset, the JTAG port
 and the scan ports, all on the west edge but the clock, which enters at the
 southwest corner. Ports, packets and registers are specified in the interface
-document; these notes give what is needed to place, power, time and test the
+document, and these notes give what is needed to place, power, time and test the
 block.
 
-The outline above is the frozen one (top-route-10 on slice-route-9). The other
-figures and the generated tables still come from top-route-9 on slice-route-8, the
-pair that last passed sign-off at both levels, on the earlier outline (die 589.68 x
-346.68 um, slices of 147.96 um, a 120 um strip), and will be written again from
-the final run. The tables marked
-as generated are written by ``make integration-tables``
+Every figure in these notes comes from top-route-10 on slice-route-9, the pair that
+passed sign-off at both levels on this outline, and from the hand-off views of that
+build. The tables marked as generated are written by ``make integration-tables``
 (``flow/scripts/integration_tables.py``) into ``doc/generated/`` and are never
 edited by hand.
 
@@ -86,9 +83,10 @@ Things to know about the views:
 - The SDC files are plain OpenSTA output for one mode each, in ps and fF (the
   kit's Liberty units), and need no environment. They were read back in a
   session of their own and gave the same slack on every path listed (for the
-  top 1,679 paths in function mode and 1,795 in shift mode, for the slice 1,498
-  and 1,490). Their port delays name a reference register that was picked at
-  SS (see Port budgets and Timing the block).
+  top 1,679 paths in function mode and 2,697 in shift mode, for the slice 1,498
+  and 2,386). The lists are compared sorted, because paths of near-equal slack
+  may come in another order. Their port delays name a reference register that
+  was picked at SS (see Port budgets and Timing the block).
 - The SRAM macros have only a typical Liberty view, which serves at every
   corner, so timing and power through them are estimates. The SDC derates
   their cells by 0.90 early and 1.10 late.
@@ -99,13 +97,14 @@ Things to know about the views:
 Outline and pins
 ----------------
 
-The die is 589.68 x 346.68 um with its origin at the southwest corner. The slices
-stand at x = 120.0, 277.968 and 435.936 um, the north row at y = 193.728 um
-(orientation N) and the south row at y = 5.04 um (FS). Every signal pin is a
-0.024 x 0.084 um shape at the die edge, on M4 on the west edge and on M5 for
-``clk``. The pin placer orders a bus's bits by wire length and not by index, so
-the table gives the bands that hold each port. ``rga_top_pins.csv`` gives every
-bit.
+The die is 545.40 x 357.48 um with its origin at the southwest corner. The slices
+stand at x = 60.0, 223.392 and 386.736 um, the north row (``g_slice[0]`` to
+``g_slice[2]`` from west to east) at y = 199.152 um in orientation N and the south
+row (``g_slice[3]`` to ``g_slice[5]``) at y = 5.016 um in FS. Each of the 712
+signal pins is a 0.024 x 0.084 um shape at the die edge, on M4 on the west edge
+and on M5 for ``clk``. The pin placer orders a bus's bits by wire length and not
+by index, so the table gives the bands that hold each port. ``rga_top_pins.csv``
+gives every bit.
 
 .. include:: generated/pins.rst
 
@@ -116,8 +115,8 @@ Clock
 runs at 1.0 GHz in function mode and at up to 100 MHz for scan shift. A trunk of
 fixed buffers carries it along the spine to the six slices' clock pins, and the
 top's own registers are delayed to match the slices. Insertion delay from the
-``clk`` pin, with both levels linked flat (``make flat-timing``, top-route-9 on
-slice-route-8):
+``clk`` pin, with both levels linked flat (``make flat-timing``, top-route-10 on
+slice-route-9, 35,097 registers and 72 SRAM clock pins):
 
 .. list-table::
    :header-rows: 1
@@ -127,19 +126,20 @@ slice-route-8):
      - skew (ps)
      - SRAM clock pins, latest (ps)
    * - SS
-     - 525.3 to 594.8
-     - 69.5
-     - 596.7
+     - 449.1 to 521.6
+     - 72.6
+     - 527.1
    * - FF
-     - 342.7 to 415.7
-     - 73.1
-     - 403.5
+     - 307.2 to 365.2
+     - 58.1
+     - 367.4
 
 The specification's targets are at most 600 ps of insertion delay and 100 ps of
 skew, to match the DSP cluster, so the SoC's clock reaches the block's ``clk`` pin
 and the cluster's clock root together. The port budgets below count from a
-register at about the mean of this range. ``tck`` (up to 50 MHz) has a small
-tree of its own and is asynchronous to ``clk``.
+register whose clock arrives near the mean over the top's registers (471.6 ps
+at SS against a mean of 471.8 ps). ``tck`` (up to 50 MHz) has a small tree of
+its own and is asynchronous to ``clk``.
 
 Port budgets
 ------------
@@ -155,9 +155,11 @@ JTAG ports take 40% of the 20,000 ps ``tck`` period in both modes.
 Note that:
 
 - The delays count from the clock pin of the named register, whose arrival is
-  nearest the mean over the top's registers at SS (``pose_x[21]_reg``: 498.0 ps
-  early and 570.2 ps late after the ``clk`` pin, top-route-9). A register of the
-  SoC whose clock arrives with the same insertion delay sees exactly these
+  nearest the mean over the top's registers at SS
+  (``u_tile_seed.active_origin[36]_reg``: 410.6 ps early and 471.6 ps late after
+  the ``clk`` pin at SS, 284.0 and 324.0 ps at FF, top-route-10). The ``tck``
+  ports count from ``u_tap.state[15]_reg`` (239.1 and 272.0 ps at SS). A register
+  of the SoC whose clock arrives with the same insertion delay sees exactly these
   budgets.
 - Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
   10 fF.
@@ -206,8 +208,9 @@ The chains are stitched after synthesis: chains 0 to 23 run through the slices
 reaches the reset logic directly, past its synchronizer. Where the table says that
 the output is inverted, ``scan_out`` gives the complement of the bit shifted in
 (the chain has an odd number of inverting links). The lengths were traced through
-the final netlists by ``make scan-flush-top`` (generated), which also shifted a
-pattern through every chain; no capture pattern has been simulated.
+the final netlists of top-route-10 and slice-route-9 by ``make scan-flush-top``
+(generated), which also shifted a pattern through every chain. No capture pattern
+has been simulated.
 
 .. include:: generated/scan_chains.rst
 
@@ -279,19 +282,23 @@ Power
 -----
 
 The block is fed from bumps at a 50 um pitch on M8 and M9, VDD and VSS on
-alternate sites of a 12 x 7 lattice (generated, from the feed points that IR
-analysis uses). The block's M9 straps are its supply pins: 1.6 um wide, VDD and
-VSS alternating every 2.5 um, so that every bump site lands on straps of both
-rails and connects to its own. ``make bumps-top`` writes the feed points again
-from the floorplan, and a sign-off run fails if they have moved.
+alternate sites of a 10 x 7 lattice (generated, from the feed points that IR
+analysis uses). The lattice has VDD at (50.07, 28.74) um and a column on the
+centre line of the middle slice column (x = 300.07 um), so that every slice
+draws on its rail's bumps evenly. The block's supply pins are its M9 straps
+(``VDD`` and ``VSS`` in ``rga_top.lef``), 1.5 um wide, with VDD and VSS
+alternating every 2.5 um, so that every bump site lands on straps of both rails
+and connects to its own. ``make bumps-top`` writes the feed points again from the
+floorplan, and a sign-off run fails if they have moved.
 
 .. include:: generated/bumps.rst
 
 The specification's limits are 3% of 0.7 V (21.0 mV) of static drop on each rail
 at 1.25 times virus power, and 2% (14.0 mV) at clock buffers and gates. Static
 drop is linear in current, and the drops of the two levels add, so the budget at
-virus power is split as 1.3% for the top and 0.3% for each slice. Measured on
-top-route-9 with slice-route-8 (``make ir-drop``):
+virus power is split as 1.3% for the top and 0.3% for each slice. Sign-off
+measured each level at virus power, and ``make ir-drop`` added the levels at 1.25
+times virus power, on top-route-10 with slice-route-9:
 
 .. list-table::
    :header-rows: 1
@@ -301,29 +308,35 @@ top-route-9 with slice-route-8 (``make ir-drop``):
      - VSS (mV)
      - limit (mV)
    * - top at virus power (signoff)
-     - 9.03 (1.29%)
-     - 8.19 (1.17%)
+     - 7.94 (1.13%)
+     - 8.18 (1.17%)
      - 9.1 (1.3%)
    * - slice at virus power (signoff)
-     - 1.12 (0.16%)
-     - 1.40 (0.20%)
+     - 1.11 (0.16%)
+     - 1.15 (0.16%)
      - 2.1 (0.3%)
    * - worst instance, levels added, 1.25 times virus power
-     - 12.68
-     - 11.98
+     - 11.32
+     - 11.67
      - 21.0
    * - worst clock buffer or gate, levels added, 1.25 times virus power
-     - 12.67
-     - 11.98
+     - 11.31
+     - 11.67
      - 14.0
 
-The virus workload is the testbench run with ``+test=workload``. Sign-off counts
-its activity from 122 ns to 24,576 ns of that run (``tb/rga_top_workload.log``
-gives the window), with ``clk`` at 1.0 GHz. Virus power is 438.9 mW for the
-whole block in top-route-9, of which each slice
-draws 70.6 mW (slice-route-8, with the SRAMs at their estimated 3.0 mW per
-256x128 and 1.8 mW per 128x64). The IR maps in ``ir/`` show each bin's worse rail
-at 1.25 times virus power.
+The top's worst drop on both rails is at ``g_slice[0]``, the northwest slice, and
+the worst clock buffer on both rails is that slice's ``clkbuf_macro_7``.
+
+The virus workload is the testbench run with ``+test=workload``. Sign-off built
+the testbench in Verilator with the macros' models in ``tb/macros/`` and ran it
+without cell delays (``+test=workload +period_ns=1``) from the folder that holds
+``tests/cases/``. It counts the activity from 122 ns to 24,576 ns of that run
+(``tb/rga_top_workload.log`` gives the window), with ``clk`` at 1.0 GHz, and
+computes power at TT. Virus power is 446.1 mW for the whole block in
+top-route-10, of which each slice draws 71.8 mW (slice-route-9) and the top's own
+cells 15.3 mW. The SRAMs count at their estimated 3.0 mW per 256x128 and 1.8 mW
+per 128x64, so power and IR drop are estimates. The IR maps in ``ir/`` show each
+bin's worse rail at 1.25 times virus power.
 
 Timing the block
 ----------------
@@ -349,9 +362,16 @@ and ``_SLVT_`` of ``lib/NLDM``), then the macros' ``fakeram_256x128.lib`` and
    read_spef rga_top_SS.spef
    read_sdc rga_top_func.sdc
    report_checks -path_delay min_max
+   report_worst_slack -max
+   report_worst_slack -min
 
-Read this way (SS and FF in function mode, SS in shift mode), the hand-off
-views gave the sign-off figures of top-route-9:
+For another corner or mode, change ``SS`` and ``func`` in the file names. A
+session takes about 20 s and 0.75 GB with ``sta -threads 2``. At FF the kit's
+folder holds the RVT ``SIMPLE`` library under two names (one a link to the
+other), so the session warns once that the library already exists, which is
+harmless. Read this way (SS and FF in function mode, SS in shift mode), the
+hand-off views of top-route-10 on slice-route-9 gave the following, next to the
+sign-off figures of top-route-10:
 
 .. list-table::
    :header-rows: 1
@@ -361,32 +381,41 @@ views gave the sign-off figures of top-route-9:
      - hold (ps)
      - sign-off (ps)
    * - func, SS
-     - +12.40
-     - +30.38
-     - +12.40, +30.38
+     - +24.91
+     - +33.17
+     - +24.91, +33.17
    * - func, FF
-     - +229.95
-     - +10.69
-     - +232.89, +11.99
+     - +240.60
+     - +11.89
+     - +238.70, +11.89
    * - shift, SS
-     - +393.67
-     - +30.38
-     - +393.67, +30.38
+     - +252.34
+     - +33.17
+     - +252.34, +33.17
 
 At FF the SDC still names the reference register picked at SS
-(``pose_x[21]_reg``, whose clock arrives 498.0 ps early and 570.2 ps late at
-SS), while sign-off picks ``u_readout.queue_word[127]_reg`` at that corner, so the
-port paths read up to 3 ps less there.
+(``u_tile_seed.active_origin[36]_reg``, whose clock arrives 284.0 ps early and
+324.0 ps late at FF), while sign-off picks ``u_tile_seed.active_origin[142]_reg``
+at that corner (285.4 and 325.9 ps), so the port paths read about 1.9 ps apart
+from sign-off there. The worst setup path at FF is the same input path in both
+(``s_axis_tvalid`` to ``ingress_data[88]_reg``), which reads 1.9 ps more here.
+With sign-off's recovery, removal and clock gating checks turned on (see below),
+the three sessions gave the same figures.
 
 Note that:
 
-- The top's timing views carry the block's own clock tree on the ``clk`` pin
-  (``min_clock_tree_path`` 273.0 ps and ``max_clock_tree_path`` 556.5 ps at SS),
-  and must be timed with the clock propagated to that pin. With an ideal clock,
-  OpenSTA takes the tree off every arc: between SoC registers whose clock
-  arrives 559.5 ps after the block's ``clk`` pin, hold at the outputs read
-  -117.5 ps (``m_axis_tvalid``), and with the clock propagated the same case read
-  +155.5 ps of hold and +369.6 ps of setup.
+- The top's timing views count the block's own clock tree into every arc from
+  and to the ``clk`` pin, and carry it on that pin as ``min_clock_tree_path`` and
+  ``max_clock_tree_path`` (403.5 and 262.3 ps for a rising edge at SS, 265.9 and
+  519.7 ps for a falling one, as OpenSTA wrote them). The views must be timed
+  with the clock propagated to that pin. With an ideal clock, OpenSTA takes those
+  figures off every arc. We placed the SS view between SoC registers
+  (``DFFHQNx1_ASAP7_75t_R``, one at every data port) whose clock arrives 471.6 ps
+  after the block's ``clk`` pin (the reference register's late arrival), with the
+  SDC's uncertainty and 5% derate. With an ideal clock, hold at the outputs read
+  -312.8 ps (``m_axis_tvalid``) and setup at the inputs -53.0 ps
+  (``s_axis_tvalid``). With the clock propagated, the same case read +90.7 ps of
+  hold and +350.5 ps of setup.
 - ``clk`` is a plain signal pin (``USE SIGNAL``) in ``rga_top.lef``.
 - Sign-off times with recovery and removal checks and clock gating checks on,
   which no SDC holds (``sta::set_recovery_removal_checks_enabled 1``,
