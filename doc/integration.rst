@@ -11,9 +11,12 @@ southwest corner. Ports, packets and registers are specified in the interface
 document, and these notes give what is needed to place, power, time and test the
 block.
 
-Every figure in these notes comes from top-route-10 on slice-route-9, the pair that
-passed sign-off at both levels on this outline, and from the hand-off views of that
-build. The tables marked as generated are written by ``make integration-tables``
+These notes describe release 1.0. Its figures were measured on top-route-10 on
+slice-route-9, the pair that first passed sign-off at both levels on this outline,
+and on the hand-off views of that build. The release-1.0 run rebuilt both levels
+from an empty folder to the same layouts and netlists, and its hand-off views equal that
+build's apart from the dates in the GDS and SPEF headers. The tables marked as
+generated come from the release-1.0 build, are written by ``make integration-tables``
 (``flow/scripts/integration_tables.py``) into ``doc/generated/`` and are never
 edited by hand.
 

@@ -96,7 +96,7 @@ $(HANDOFF_WORK)/rga_top/pins.csv: $(HANDOFF_WORK)/rga_top/pins.sha256
 # The pin map, port budgets, scan chains and bump map of the integration
 # notes, written into doc/generated/ and committed. INTEGRATION_RUN names the
 # runs that they come from.
-INTEGRATION_RUN ?= top-route-10 on slice-route-9
+INTEGRATION_RUN ?= release-1.0
 .PHONY: integration-tables
 integration-tables: $(HANDOFF_WORK)/rga_top/pins.csv $(HANDOFF_WORK)/rga_top/rga_top_func.sdc $(HANDOFF_WORK)/rga_top/rga_top_shift.sdc
 	$(PYTHON) $(SCRIPTS)/integration_tables.py --pins $(HANDOFF_WORK)/rga_top/pins.csv \

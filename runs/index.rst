@@ -307,6 +307,28 @@ estimate.
      - 0
      - not routed
      - 29,696 cells placed
+   * - `slice-wire-trial <slice_wire_trial.rst>`_
+     - 3abe074 on 52d04e5
+     - rga_slice
+     - final stage from slice-route-9's placement, 4 threads, repeaters at most
+       80 um apart; not signed off
+     - +21.01 after a 5-cell threshold swap (-34.24 routed)
+     - 0
+     - +10.76
+     - 0
+     - 0
+     - 44,392 cells, 54.8%
+   * - `release-1.0 <release_1_0.rst>`_
+     - 52d04e5
+     - rga_slice, rga_top
+     - make signoff from an empty folder in a clean clone, signoff run --release
+       at both levels
+     - slice +28.3, top +24.9 (signoff)
+     - 0
+     - slice +10.9, top +11.9 (signoff)
+     - 0
+     - 0
+     - slice 44,095 cells, top 32,303 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_, and the drop at 1.25 times virus
