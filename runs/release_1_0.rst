@@ -21,7 +21,12 @@ What was run, in order:
 #. Once ``final-top`` had ended, the recipe's last line, ``make -k signoff-top
    targets scan-flush-slice scan-flush-top reset-x flat-timing clock-ir ir-drop
    SIGNOFF_FLAGS=--release TOP_SIGNOFF_JOBS=12``.
-#. ``make handoff``, ``make integration-tables`` and ``make density-top``.
+#. The clone was brought forward to c960f63, which changes the hand-off's SDC
+   read-back compare, the bump table generator and documents but no input of a
+   flow stage, and ``make handoff`` and ``make integration-tables
+   INTEGRATION_RUN=release-1.0`` ran there. The whole-die picture came from
+   ``flow/scripts/congestion_map.py`` at f5731e0 with the arguments of ``make
+   density-top``, on this build's DEF files.
 
 The release runs compare their figures with ``runs/signoff.csv``, which holds the
 recorded runs of slice-route-9 and top-route-10 (``record`` passes within 2%).
@@ -36,8 +41,9 @@ library and structure dates of their headers: with those bytes set to zero both
 hash the same (8,211,993 records). At the top, the databases of synthesis,
 floorplan, placement and clock tree are byte-equal as well. From global route on
 the files differ in their bytes while the stage logs are equal line for line apart
-from run times and memory (global route and detailed route), so the release's
-figures are those of top-route-10.
+from run times and memory (global route and detailed route), and the top's final
+GDS, with its dates set to zero, hashes the same as top-route-10's (24,611,013
+records). The release's figures are those of top-route-10.
 
 Results
 -------
@@ -114,11 +120,12 @@ The IR maps at 1.25 times virus power, each bin's worse rail, are
 ``make handoff`` then took 3.1 minutes. Its four mode SDC files read back with the
 same slack on every listed path (1,679 and 2,697 paths at the top, 1,498 and 2,386
 in the slice). Every file that it gathered equals the one gathered from
-top-route-10's build, apart from the dates in the GDS and SPEF headers and the
-paths and run times in the workload log. The tables in doc/generated were written
+top-route-10's build, apart from the dates in the GDS and SPEF headers, the
+paths and run times in the workload log, and the bytes of the top's database
+(``rga_top.odb``), as above. The tables in doc/generated were written
 again from this build, and only their run name changed. The whole-die wiring
-picture ``release_1_0.png`` comes from this build's DEF files
-(``flow/scripts/congestion_map.py``).
+picture ``release_1_0.png`` shows the routed wires of the top and of the six
+slices against their tracks.
 
 Not run in this release: a capture pattern through the scan chains, DRC of the
 top outside the 396 windows that signoff samples, and a sign-off of the
@@ -153,5 +160,5 @@ Times
      - 3.1 minutes
      - 2 threads a session, 3 jobs
    * - CI (``.ci/run`` on a clean clone, empty HOME)
-     - CI_TIME
-     -
+     - 684.7 s (11.4 minutes)
+     - at f5731e0 on this machine with nothing else running
