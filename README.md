@@ -83,9 +83,9 @@ by 304 ps after global placement (537a4f4).
 `make signoff` runs our own checks after `signoff` at both levels: scan shift
 through every chain of the final netlists, a four-state reset run in Icarus, flat
 timing with insertion delay and skew across the hierarchy, IR drop at the clock
-cells summed over the levels, and the SLVT, utilization and channel targets. They
-are described in the verification notes, and IR drop at 1.25 times virus power
-with both levels added. `signoff` has served every check so far, so no pending row
+cells summed over the levels, IR drop at 1.25 times virus power with both levels
+added, and the SLVT, utilization and channel targets. They are described in the
+verification notes. `signoff` has served every check so far, so no pending row
 starts with 'tool:'.
 
 ## Building and hand-off
@@ -95,13 +95,14 @@ starts with 'tool:'.
     signoff run signoff/rga_top.toml --release
     make handoff                      # views for chip integration in build/handoff/
 
+`make signoff SIGNOFF_FLAGS=--release` gives the same as the first three lines.
 `make signoff SIGNOFF_FLAGS=--record` writes a run's figures to
 `runs/signoff.csv`. A release run compares its figures with that record, so the
 two flags are never given together. `make handoff` copies what sign-off judged
 (GDS, LEF, netlists, databases, SPEF of every corner, the virus testbench and
 its activity, the IR maps) and writes the top's timing views, each mode's SDC as
-a plain file and the pin table. The integration notes describe the views, the pin map, port budgets, clock, resets, scan, memory BIST
-and power.
+a plain file and the pin table. The integration notes describe the views, the
+pin map, port budgets, clock, resets, scan, memory BIST and power.
 
 ## Layout of the repository
 
