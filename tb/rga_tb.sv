@@ -11,8 +11,9 @@ module rga_tb;
   localparam int EXPECTED_DEPTH = 1 << 19;
   localparam int WATCHDOG_CYCLES = 50000;
   localparam int ERROR_LIMIT = 20;
+  localparam int LATE_MESSAGES = 4;                     // late beats reported one by one in a readout
   localparam int REOPEN_CYCLES = 64;                    // ready high again after a reset or BIST
-  localparam int QUIET_CYCLES = 1500;                   // no update left behind a readout after this
+  localparam int RELEASE_CYCLES = 6;                    // last update write to the tile's beat
   localparam int TILES = 32;
   localparam real TCK_PERIOD_NS = 20.0;
   localparam real TCK_PHASE_NS = 3.7;                   // never on a clk edge
@@ -116,10 +117,20 @@ module rga_tb;
   bit          tap_needs_reset = 1;
 
   // readout bookkeeping
+  // Tile state is kept per slice, at index SLICES * tile + slice.
+  typedef enum bit [1:0] {
+    TILE_FREE,                                       // no update ahead of the READOUT left to write
+    TILE_WAITING,                                    // an update ahead of the READOUT not yet written
+    TILE_WRITTEN                                     // the last update ahead written, at written_cycle
+  } tile_wait_t;
+
   typedef struct {
     int unsigned accept_cycle;
-    int unsigned window_cycles[TILES];               // last payload beat of each tile ahead of the READOUT
     bit          zero_expected;                      // expected from the grid state, not the file
+    int unsigned updates_ahead[TILES * SLICES];      // windows complete at the READOUT
+    int          group_ahead[TILES * SLICES];        // group of the newest of them
+    tile_wait_t  tile_wait[TILES * SLICES];
+    int unsigned written_cycle[TILES * SLICES];
   } readout_request_t;
 
   readout_request_t readout_queue[$];
@@ -133,15 +144,28 @@ module rga_tb;
   int          beats_dropped = 0;
   int          readout_mismatches = 0;
   string       mismatch_messages[$];
-  int          group_tile = -1;                    // tile of the group whose payload is due
-  int unsigned window_cycles[TILES] = '{default: 0};
-  bit [TILES-1:0] waiting_tiles = '0;               // tiles this readout may wait for
   int unsigned last_beat_cycle = 0;
-  int          unexcused_gaps = 0;
-  int          first_unexcused_beat = 0;
+  int          missed_cycles = 0;                  // cycles the next beat is overdue with m_axis_tready high
+  int          late_beats = 0;
+  int          late_cycles = 0;
+  int          first_late_beat = 0;
+  int          allowed_cycles = 0;                // cycles without a beat that the rule allows
   bit          stall_pending = 0;
   logic [127:0] stall_data = '0;
   logic        stall_last = 0;
+
+  // stream parser model
+  typedef enum bit [1:0] {PARSE_HEADER, PARSE_GROUP, PARSE_DISCARD} parse_state_t;
+
+  parse_state_t parse_state = PARSE_DISCARD;
+  int          tile_due = -1;                      // -1 until a POSE
+  int          group_tile = 0;
+  int          group_beat = 0;
+  int          group_number = 0;                   // groups accepted, counted from 0
+  int          groups_accepted = 0;
+  int unsigned windows_complete[TILES * SLICES] = '{default: 0};
+  int unsigned windows_written[TILES * SLICES] = '{default: 0};
+  int          window_group[TILES * SLICES] = '{default: 0};
 
   // frame timing
   int          segment = 0;
@@ -283,6 +307,12 @@ module rga_tb;
     readouts_requested = readouts_completed;
     completed_at_last_wait = readouts_completed;
     stall_pending = 0;
+    missed_cycles = 0;
+
+    // the parser discards until a header, and no window is left to update
+    parse_state = PARSE_DISCARD;
+    tile_due = -1;
+    windows_complete = windows_written;
   endfunction
 
   function automatic string describe_beat(int beat, logic [127:0] expected_word, logic [127:0] seen_word);
@@ -319,13 +349,13 @@ module rga_tb;
     if (readout_mismatches > mismatch_messages.size())
       fail($sformatf("readout %0d: %0d beats differ in all", readout_ordinal, readout_mismatches));
     span = cycle - first_beat_cycle + 1;
-    if (readout_ready_held(readouts_completed) && unexcused_gaps > 0)
-      fail({$sformatf("readout %0d with m_axis_tready held high took %0d cycles for %0d beats, ", readout_ordinal, span,
-                      READOUT_BEATS),
-            $sformatf("%0d of them without a beat in tiles with no window ahead of the READOUT, first before beat %0d (tile %0d)",
-                      unexcused_gaps, first_unexcused_beat, first_unexcused_beat / (32 * SLICES))});
-    $display("NOTE cycle %0d: readout %0d complete, %0d cycles from request to first beat, %0d cycles for the beats, %0d mismatches",
-             cycle, readout_ordinal, first_beat_cycle - request.accept_cycle, span, readout_mismatches);
+    if (late_beats > LATE_MESSAGES)
+      fail($sformatf("readout %0d: %0d beats late by %0d cycles in all, the first at beat %0d", readout_ordinal, late_beats,
+                     late_cycles, first_late_beat));
+    $display({$sformatf("NOTE cycle %0d: readout %0d complete, %0d cycles from request to first beat, ", cycle,
+                        readout_ordinal, first_beat_cycle - request.accept_cycle),
+              $sformatf("%0d cycles for the beats (%0d empty cycles allowed, %0d late), %0d mismatches", span,
+                        allowed_cycles, late_cycles, readout_mismatches)});
     if (!request.zero_expected)
       expected_base += READOUT_BEATS;
     readouts_completed++;
@@ -333,6 +363,58 @@ module rga_tb;
     readout_beat = 0;
     readout_mismatches = 0;
     mismatch_messages.delete();
+  endfunction
+
+  // READOUT RATE
+  // With m_axis_tready high a readout runs at one beat a cycle. A beat may wait
+  // only for the update of a window of its own tile and slice that was complete
+  // ahead of the READOUT, and only until that update has written the tile.
+  // RELEASE_CYCLES covers the word's way out after the last write: the bank
+  // read in the next cycle, the slice's pin register, the return queue, the
+  // output register and the skid buffer that drives the port.
+  function automatic int tile_index(int beat);
+    return SLICES * (beat / (32 * SLICES)) + beat % SLICES;
+  endfunction
+
+  // Returns 0 while the next beat may still wait for an update
+  function automatic int unsigned next_beat_due();
+    int          index;
+    int unsigned due;
+
+    index = tile_index(readout_beat);
+    due = last_beat_cycle + 1;
+    if (readout_queue[0].tile_wait[index] == TILE_WAITING)
+      due = 0;
+    else if (readout_queue[0].tile_wait[index] == TILE_WRITTEN
+             && readout_queue[0].written_cycle[index] + RELEASE_CYCLES > due)
+      due = readout_queue[0].written_cycle[index] + RELEASE_CYCLES;
+    return due;
+  endfunction
+
+  function automatic void report_late_beat();
+    int    index;
+    string unit;
+    string reason;
+
+    index = tile_index(readout_beat);
+    if (late_beats == 0)
+      first_late_beat = readout_beat;
+    late_beats++;
+    late_cycles += missed_cycles;
+    if (late_beats > LATE_MESSAGES)
+      return;
+    unit = missed_cycles == 1 ? "cycle" : "cycles";
+    if (readout_queue[0].tile_wait[index] == TILE_WRITTEN)
+      reason = $sformatf("it waited for the update of group %0d, whose last word was written at cycle %0d, so it was due at cycle %0d",
+                         readout_queue[0].group_ahead[index], readout_queue[0].written_cycle[index], next_beat_due());
+    else if (readout_queue[0].updates_ahead[index] > 0)
+      reason = $sformatf("the update of group %0d, the last of its tile ahead of the READOUT, was written before it, so it was due at cycle %0d",
+                         readout_queue[0].group_ahead[index], next_beat_due());
+    else
+      reason = $sformatf("no window of its tile was complete ahead of the READOUT, so it was due at cycle %0d", next_beat_due());
+    fail($sformatf("readout %0d beat %0d (slice %0d tile %0d) is late by %0d %s with m_axis_tready high: %s",
+                   readout_ordinal, readout_beat, readout_beat % SLICES, readout_beat / (32 * SLICES), missed_cycles,
+                   unit, reason));
   endfunction
 
   function automatic void take_readout_beat(logic [127:0] data, logic last);
@@ -354,23 +436,20 @@ module rga_tb;
       return;
     end
 
-    // Rate with m_axis_tready high: one beat a cycle, except where the readout
-    // waits for the update of a tile whose window came ahead of the READOUT.
+    // readout rate
     if (readout_beat == 0) begin
       first_beat_cycle = cycle;
-      unexcused_gaps = 0;
-      for (int tile = 0; tile < TILES; tile++)
-        waiting_tiles[tile] = readout_queue[0].window_cycles[tile] != 0
-                              && cycle - readout_queue[0].window_cycles[tile] < QUIET_CYCLES;
+      late_beats = 0;
+      late_cycles = 0;
+      allowed_cycles = 0;
     end
-    else if (cycle - last_beat_cycle > 1) begin
-      if (!waiting_tiles[readout_beat / (32 * SLICES)]) begin
-        if (unexcused_gaps == 0)
-          first_unexcused_beat = readout_beat;
-        unexcused_gaps += cycle - last_beat_cycle - 1;
-      end
+    else begin
+      if (missed_cycles > 0)
+        report_late_beat();
+      allowed_cycles += cycle - last_beat_cycle - 1 - missed_cycles;
     end
     last_beat_cycle = cycle;
+    missed_cycles = 0;
 
     if (readout_queue[0].zero_expected) begin
       expected_word = '0;
@@ -492,6 +571,16 @@ module rga_tb;
 
   // READOUT MONITOR
   always @(posedge clk) begin
+    int unsigned due;
+
+    // a cycle with m_axis_tready high and no beat, once the next beat is due
+    if (timing_checks_on && rst_n && !bist_owns && readout_beat > 0 && readout_queue.size() > 0 && m_axis_tready
+        && !m_valid_sample) begin
+      due = next_beat_due();
+      if (due != 0 && cycle >= due)
+        missed_cycles++;
+    end
+
     stall_pending = 0;
     if (timing_checks_on && m_valid_sample) begin
       if (m_axis_tready) begin
@@ -504,6 +593,63 @@ module rga_tb;
       end
     end
   end
+
+  // UPDATES WRITTEN
+  // The write of a tile's last word ends an update, and the updates of a tile
+  // in a slice come in stream order, so they are counted against its complete
+  // windows. A write with none outstanding is left out: the reset and BIST
+  // take every outstanding window with them.
+  always @(negedge clk) begin
+    rga_tb_pkg::grid_write_t write;
+    readout_request_t        request;
+    int                      slice;
+    int                      bank;
+    int                      index;
+
+    while (rga_tb_pkg::grid_writes.size() > 0) begin
+      write = rga_tb_pkg::grid_writes.pop_front();
+      slice = rga_tb_pkg::number_after(write.path, "g_slice[");
+      bank = rga_tb_pkg::number_after(write.path, "u_grid_bank");
+      if (slice < 0 || slice >= SLICES || bank < 0 || bank > 3) begin
+        fail($sformatf("grid write in %s, which is no grid bank of a slice", write.path));
+        continue;
+      end
+      if (!rst_n || bist_owns)
+        continue;
+      index = SLICES * (4 * int'(write.address / 32) + bank) + slice;
+      if (windows_written[index] < windows_complete[index]) begin
+        windows_written[index]++;
+        foreach (readout_queue[i]) begin
+          request = readout_queue[i];
+          if (request.tile_wait[index] == TILE_WAITING && request.updates_ahead[index] == windows_written[index]) begin
+            request.tile_wait[index] = TILE_WRITTEN;
+            request.written_cycle[index] = cycle;
+            readout_queue[i] = request;
+          end
+        end
+      end
+    end
+  end
+
+  // Every grid bank must report its writes, or the rate check cannot run.
+  function automatic void check_grid_models();
+    bit [4*SLICES-1:0] found;
+    int                slice;
+    int                bank;
+
+    found = '0;
+    foreach (rga_tb_pkg::grid_models[i]) begin
+      slice = rga_tb_pkg::number_after(rga_tb_pkg::grid_models[i], "g_slice[");
+      bank = rga_tb_pkg::number_after(rga_tb_pkg::grid_models[i], "u_grid_bank");
+      if (slice < 0 || slice >= SLICES || bank < 0 || bank > 3 || found[4 * slice + bank])
+        fail($sformatf("grid model %s is not one grid bank of a slice", rga_tb_pkg::grid_models[i]));
+      else
+        found[4 * slice + bank] = 1'b1;
+    end
+    if (found != '1)
+      fail($sformatf("%0d of the %0d grid banks report their writes, so the readout rate cannot be checked", $countones(found),
+                     4 * SLICES));
+  endfunction
 
   // RESET BOOKKEEPING
   always @(negedge rst_n) begin
@@ -543,29 +689,74 @@ module rga_tb;
     #(drive_skew_ns);
   endtask
 
+  // Packets as the parser takes them (Malformed packets): only a WINDOW GROUP
+  // of the tile due reaches the slices, and a slice's window is complete with
+  // its row 31, also when the group is cut after it.
   function automatic void note_accepted(logic [511:0] data, logic user, logic last);
-    readout_request_t request;
-
     progress_cycle = cycle;
     command_beats++;
-    if (!user) begin
-      if (group_tile >= 0)
-        window_cycles[group_tile] = cycle;
-      return;
+    if (user)
+      take_header(data, last);
+    else if (parse_state == PARSE_GROUP)
+      take_payload(last);
+    else
+      parse_state = PARSE_DISCARD;
+  endfunction
+
+  function automatic void take_header(logic [511:0] data, logic last);
+    readout_request_t request;
+
+    parse_state = last ? PARSE_HEADER : PARSE_DISCARD;
+    case (data[3:0])
+      4'd1: begin
+        if (last) begin
+          tile_due = 0;
+          pose_cycles.push_back(cycle);
+          pose_segments.push_back(segment);
+          pose_times.push_back($realtime);
+        end
+      end
+      4'd2: begin
+        if (int'(data[12:8]) == tile_due) begin
+          group_tile = tile_due;
+          group_number = groups_accepted;
+          group_beat = 0;
+          groups_accepted++;
+          tile_due = tile_due == TILES - 1 ? -1 : tile_due + 1;
+          parse_state = last ? PARSE_HEADER : PARSE_GROUP;
+        end
+      end
+      4'd3: begin
+        if (last) begin
+          request.accept_cycle = cycle;
+          request.zero_expected = playback_done;
+          for (int index = 0; index < TILES * SLICES; index++) begin
+            request.updates_ahead[index] = windows_complete[index];
+            request.group_ahead[index] = window_group[index];
+            request.tile_wait[index] = windows_written[index] < windows_complete[index] ? TILE_WAITING : TILE_FREE;
+            request.written_cycle[index] = 0;
+          end
+          readout_queue.push_back(request);
+          readouts_requested++;
+        end
+      end
+      default: parse_state = PARSE_DISCARD;
+    endcase
+  endfunction
+
+  function automatic void take_payload(logic last);
+    int index;
+
+    if (group_beat / SLICES == 31) begin
+      index = SLICES * group_tile + group_beat % SLICES;
+      windows_complete[index]++;
+      window_group[index] = group_number;
     end
-    group_tile = data[3:0] == 4'd2 && !last ? int'(data[12:8]) : -1;
-    if (data[3:0] == 4'd1 && last) begin
-      pose_cycles.push_back(cycle);
-      pose_segments.push_back(segment);
-      pose_times.push_back($realtime);
-    end
-    if (data[3:0] == 4'd3 && last) begin
-      request.accept_cycle = cycle;
-      request.window_cycles = window_cycles;
-      request.zero_expected = playback_done;
-      readout_queue.push_back(request);
-      readouts_requested++;
-    end
+    group_beat++;
+    if (group_beat == 32 * SLICES)
+      parse_state = last ? PARSE_HEADER : PARSE_DISCARD;
+    else if (last)
+      parse_state = PARSE_HEADER;
   endfunction
 
   // Called at a drive point, a quarter period after a rising edge.
@@ -1345,6 +1536,7 @@ module rga_tb;
 
     // power-up reset, both domains
     #(25.0);
+    check_grid_models();
     trst_n = 1'b1;
     wait_cycles(8);
     timing_checks_on = 1;

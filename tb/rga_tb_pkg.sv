@@ -36,4 +36,51 @@ package rga_tb_pkg;
     return -1;
   endfunction
 
+  // GRID WRITES
+  // Each grid model registers itself at time 0 and reports every write of a
+  // tile's last word, the end of that tile's update. The bench takes the
+  // reports at the next falling edge of clk.
+  typedef struct {
+    string       path;
+    int unsigned address;
+  } grid_write_t;
+
+  string       grid_models[$];
+  grid_write_t grid_writes[$];
+
+  function automatic void note_grid_model(string path);
+    grid_models.push_back(path);
+  endfunction
+
+  function automatic void note_grid_write(string path, int unsigned address);
+    grid_write_t write;
+
+    if (address % 32 != 31)
+      return;
+    write.path = path;
+    write.address = address;
+    grid_writes.push_back(write);
+  endfunction
+
+  // The number after part in path, or -1
+  function automatic int number_after(string path, string part);
+    int length;
+    int value;
+    int digits;
+
+    length = part.len();
+    for (int i = 0; i + length <= path.len(); i++) begin
+      if (path.substr(i, i + length - 1) == part) begin
+        value = 0;
+        digits = 0;
+        for (int j = i + length; j < path.len() && path[j] >= "0" && path[j] <= "9"; j++) begin
+          value = 10 * value + (path[j] - "0");
+          digits++;
+        end
+        return digits > 0 ? value : -1;
+      end
+    end
+    return -1;
+  endfunction
+
 endpackage

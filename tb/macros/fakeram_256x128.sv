@@ -15,6 +15,7 @@ module fakeram_256x128 (
   // RANDOM START
   initial begin
     instance_path = $sformatf("%m");
+    rga_tb_pkg::note_grid_model(instance_path);
     generation_seen = 0;
     fault_index = -1;
     for (int i = 0; i < 256; i++)
@@ -41,8 +42,10 @@ module fakeram_256x128 (
   // PORT
   // A write replaces the whole word and leaves rd_out as it was.
   always @(posedge clk) begin
-    if (ce_in && we_in)
+    if (ce_in && we_in) begin
       memory[addr_in] <= wd_in;
+      rga_tb_pkg::note_grid_write(instance_path, addr_in);
+    end
     else if (ce_in)
       rd_out <= with_fault(memory[addr_in], addr_in);
   end
