@@ -446,6 +446,44 @@ test-model:
 mutant-proofs:
 	$(PYTHON) tests/formal/mutant_proofs.py
 
+# Readout rate rule on a bad design (outside CI). The patch holds a tile's
+# readout one cycle past its update's last write. The bench is built on a
+# patched copy of the RTL as signoff builds it, and every run must fail on
+# late beats and on nothing else. The clock gate takes its four-state model.
+RULE_OUT ?= build/readout_rule_negative
+RULE_PATCH ?= tests/cases/readout_rate_late.patch
+RULE_TESTS ?= frames aborts
+TOP_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rga_top.json"))["files"]))')
+BENCH_FILES := tb/rga_tb_pkg.sv tb/macros/fakeram_256x128.sv tb/macros/fakeregfile_128x64.sv tb/rga_tb.sv
+
+.PHONY: readout-rule-negative
+readout-rule-negative: $(CHECKS_OUT)/cells.v
+	rm -rf $(RULE_OUT)
+	mkdir -p $(RULE_OUT)
+	cp -r rtl $(RULE_OUT)/rtl
+	patch -s -d $(RULE_OUT) -p1 < $(RULE_PATCH)
+	sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' $(CHECKS_OUT)/cells.v > $(RULE_OUT)/icg.v
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --cc --main --exe --prefix Vbench --top-module rga_tb -o bench \
+	  --x-initial unique --x-assign unique --Mdir $(RULE_OUT)/obj -Itb -Itb/macros $(RULE_OUT)/icg.v \
+	  $(addprefix $(RULE_OUT)/,$(TOP_RTL)) $(BENCH_FILES) > $(RULE_OUT)/verilator.log 2>&1 \
+	  || { tail -20 $(RULE_OUT)/verilator.log; exit 1; }
+	$(MAKE) -s -C $(RULE_OUT)/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(RULE_OUT)/build.log 2>&1 \
+	  || { tail -20 $(RULE_OUT)/build.log; exit 1; }
+	@status=0; \
+	for test in $(RULE_TESTS); do \
+	  timeout 600 $(RULE_OUT)/obj/bench +verilator+seed+1 +test=$$test +period_ns=1 > $(RULE_OUT)/$$test.log 2>&1; \
+	  grep -E '^(ERROR|BENCH)' $(RULE_OUT)/$$test.log; \
+	  errors=$$(grep -c '^ERROR' $(RULE_OUT)/$$test.log); \
+	  late=$$(grep -cE '^ERROR.* late by ' $(RULE_OUT)/$$test.log); \
+	  if grep -q '^BENCH FAIL' $(RULE_OUT)/$$test.log && test $$late -gt 0 && test $$late -eq $$errors; then \
+	    echo "READOUT RULE $$test: caught, $$late late-beat errors"; \
+	  else \
+	    echo "READOUT RULE $$test: FAIL, $$late late-beat errors of $$errors"; status=1; \
+	  fi; \
+	done; \
+	exit $$status
+
 function-slice:
 	signoff run signoff/rga_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
 
