@@ -69,31 +69,53 @@ Readout rate
 ~~~~~~~~~~~~
 
 The interface document (Readout stream) gives one beat a cycle while
-``m_axis_tready`` is high, and the specification (Readout) lets the readout of a
-tile wait for the update of a window that completed ahead of the READOUT. The
-testbench holds ``m_axis_tready`` high for every readout except the random ones of
-``backpressure``, and on each of them it checks the rule below.
+``m_axis_tready`` is high. Its table of requests that meet (Where requests meet)
+lets the readout of a tile wait for an update from a group ahead of the READOUT
+until the update has written the tile, and the specification (Readout) keeps that
+rule at tile granularity in each slice. The testbench holds every readout to it,
+those of ``backpressure`` with a random ``m_axis_tready`` included.
 
-- From the first beat to the last, every cycle carries a beat.
-- A cycle without a beat is allowed only before a beat of a tile that took payload
-  beats of a group ahead of the READOUT, the last of them less than 1,500 cycles
-  before the readout's first beat.
+- As it drives the stream, the testbench follows the parser of the interface
+  document (Malformed packets). A window of slice s is complete when row 31 of
+  slice s is accepted in a WINDOW GROUP of the tile due, also in a group that is
+  cut later. Complete windows are counted for each slice and tile, and a reset or
+  BIST drops those not yet written.
+- The grid bank models report every write of a tile's last word, which ends that
+  tile's update. At each READOUT the testbench notes, for each slice and tile, the
+  complete windows whose updates are still unwritten, and the cycle in which the
+  last of them is written.
+- From the second beat on, a beat is due in the cycle after the beat before it. A
+  beat of a tile that has such an update may also wait until 6 cycles after the
+  update's last write. The 6 cycles are the bank read in the next cycle, the
+  slice's pin register, the return queue, the output register and the skid
+  buffer that drives the port.
 
-Any other empty cycle fails the run, and the message gives the readout's length, the
-empty cycles and the first late beat with its tile. The time from the READOUT to the
-first beat is not checked. The 1,500 cycles are well above the 512 gathers of the
-two complete windows that a slice can hold, and no readout of the sweeps below had a
-late beat outside the allowance.
+Each cycle in which a beat is due, ``m_axis_tready`` is high and no beat comes
+makes that beat late. The first four late beats of a readout are each an error
+that gives the readout, beat, slice, tile, the cycles late and the update it
+waited for, with the cycle of its last write, or states that none was left. A
+line at the end of the readout counts the rest. The time from the READOUT to the
+first beat is not checked. With 5 cycles instead of 6, beat 192 of readout 1 of
+``frames`` is late by one cycle on the present RTL, so the figure has no slack.
 
-We made the check fail on a scratch copy of the RTL, outside the repository, with
-the second read credit removed (``CREDITS`` set to 1 in ``rga_readout``). There
-``snapshot`` fails on its third readout (6,249 cycles, 98 of them empty outside the
-allowed tiles, the first before beat 1,554 in tile 8), and ``frames`` on its first
-two (6,249 and 6,270 cycles). ``workload`` still gives 6,144 beats in 6,144 cycles
-with one credit, because no update runs behind its readout, so it does not guard
-R22. With the present RTL every readout of the twelve runs passes, and the only late
-beats are in readout 1 of both ``frames`` runs (6,208 cycles), which waits for tile 1
-of the frame ahead of it.
+``make readout-rule-negative`` applies ``tests/cases/readout_rate_late.patch`` to
+a copy of the RTL under ``build/``, which holds a tile's readout one cycle past
+its update's last write, builds the testbench on it and runs ``frames`` and
+``aborts``. It passes only if each run fails with late beats and nothing else.
+They come at beat 192 of readout 1 of ``frames`` and in readouts 18 and 19 of
+``aborts``. The
+earlier check, which let any beat wait in a tile that took payload less than
+1,500 cycles before the readout's first beat, passed that copy in all twelve
+runs. With one read credit (``CREDITS`` set to 1 in ``rga_readout``) ``snapshot``,
+``frames``, ``frames +gap_pct=20 +seed=2`` and ``aborts`` fail on late beats, for
+example 105 in readout 2 of ``snapshot``. ``workload`` passes with one credit,
+because no update runs behind its readout. The directed sweeps below ran with the
+earlier check.
+
+With the present RTL all 76 readouts of the twelve runs pass at both levels (runs
+``rate_slice`` and ``rate_top``). Beats wait for updates in readout 1 of ``frames``
+(64 cycles, 70 with ``+gap_pct=20``) and in readouts 18 and 19 of ``aborts`` (310
+and 118 cycles), and the run record readout-rate-rule has the details.
 
 The aborts run
 ~~~~~~~~~~~~~~
