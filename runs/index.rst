@@ -338,3 +338,6 @@ The bump lattice of the 60 um west strip floorplan was chosen with an
 exploration model of the top's drop in `top-ir-plan <top_ir_plan.rst>`_.
 The two signed-off pairs, before and after the frozen outline, are compared by
 class in `closure on the frozen outline <outline_closure.rst>`_.
+The testbench's readout rate check against the readout rule, with its negative
+run and the bench, coverage and mutant figures at both levels, is in
+`readout-rate-rule <readout_rate_rule.rst>`_.
