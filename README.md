@@ -162,10 +162,10 @@ empty at release 1.0. Beyond it:
   straps of their own.
 - No lockup latches were added. Each chain stays inside one level's tree, and
   shift-mode hold is repaired by the flow and checked by `signoff` at every corner.
-- The bench's readout rate check lets a beat come late in any tile that took
-  payload within 1,500 cycles before the readout's first beat, so a slow-down
-  confined to such tiles would pass. Design review R22 is guarded by the
-  snapshot and frames runs, not by workload.
+- The bench's readout rate check does not judge the time from a READOUT to its
+  first beat, so a wait for an update of tile 0 in slice 0 is not checked.
+  Design review R22 is guarded by the snapshot, frames and aborts runs, not by
+  workload.
 - With three columns of slices and a 60 um west strip the die is 1.53 to 1, not
   the 2.2 to 1 of the eight-slice plan.
 - DRC at the top is judged by signoff on a sample of 396 of the die's 1,980
