@@ -481,6 +481,7 @@ def case_aborts():
     clear_before_window(case)
     cuts_after_context(case)
     clears_behind_holds(case)
+    windows_at_readout(case)
     case.end()
     return case, ""
 
@@ -622,6 +623,30 @@ def clears_behind_holds(case):
         case.pose_packet(with_flags(AHEAD, 1, 2))
         header_cuts_to(case, tile + 1, seed)
         case.readout()
+
+
+def windows_at_readout(case):
+    # A READOUT straight after group 29 reaches slices 4 and 5 while they still
+    # write the window's row 31, and must wait for that update. A window of
+    # tile 31 then waits behind the readout, and two windows of tile 16 queue
+    # behind it. The second loads only once the gather releases tile 31's half,
+    # so the next READOUT comes about 70 cycles before the first of them is
+    # written (measured on the RTL) and must wait for both updates.
+    case.drain()
+    seed = 0xE001
+    case.pose_packet(with_flags(AHEAD, 0, 3))
+    header_cuts_to(case, 29, seed)
+    case.group(29, mode=0, seed=seed)
+    case.readout()
+    case.group(30, mode=0, seed=seed, beats=0, header_tlast=True)
+    case.group(31, mode=0, seed=seed)
+    case.pose_packet(with_flags(AHEAD, 0, 3))
+    header_cuts_to(case, 16, seed + 1)
+    case.group(16, mode=0, seed=seed + 1)
+    case.pose_packet(with_flags(AHEAD, 0, 2))
+    header_cuts_to(case, 16, seed + 2)
+    case.group(16, mode=0, seed=seed + 2)
+    case.readout()
 
 
 def bank_turns(case):
