@@ -468,13 +468,13 @@ and has a control with the property relaxed, which must fail.
      - no effect with resets of two cycles or more
      - proof ``tile_seed_stage4``
    * - top 4 (second draw)
-     - ``rga_slice_readout.sv:138`` in slice 4, ``closing`` compares the newest context's tile with one tile index off
-     - open
-     - none yet
+     - ``rga_slice_readout.sv:138`` in slice 4, ``closing`` of tile 29 compares the newest context's tile with 28
+     - test
+     - ``test=aborts``, tile 29 of readout 49
    * - top 106 (second draw)
      - ``rga_slice_readout.sv:112`` in slice 3, bit 1 of tile 16's ``wait_count`` stuck at 0
-     - open
-     - none yet
+     - test
+     - ``test=aborts``, tile 16 of readout 50
 
 The tests added for them:
 
@@ -506,6 +506,19 @@ The tests added for them:
   0. Each per-tile mutant of the draw sits at one tile (11, 13, 14, 24, 10 and 18 in the
   order of the table), so a test has to reach that tile's state. These readouts add 223,798 cycles to ``aborts`` (115,462 to
   339,260) and 6.9 MB to its expected beats.
+- ``aborts`` adds readouts 49 and 50 for the top's second draw. READOUT 49 follows the
+  last payload beat of group 29 with no gap, so it reaches slices 4 and 5 while they
+  still write that window's row 31, and the readout must wait for its update. With
+  tile 29's compare moved to tile 28, slice 4 does not count the window, the update
+  waits behind the readout, and tile 29 reads as before the window (0, since the seed
+  frame ahead of readout 48 cleared it). A window of tile 31 then waits behind readout
+  49, and two windows of tile 16 queue behind it. The second loads only once the
+  gather releases tile 31's half, so READOUT 50 reaches the slices about 70 cycles
+  before the first of them is written and counts two windows. With bit 1 of that
+  count stuck at 0 the second update waits behind readout 50, which reads tile 16
+  with one update. Both timings were measured on the RTL, and the first needs the
+  stream without gaps. The two readouts add 14,155 cycles to ``aborts`` (339,260 to
+  353,415).
 
 The arguments:
 
@@ -554,8 +567,8 @@ The proof assumes two cycles, and its control with one-cycle resets fails.
 The slice rows and the top rows marked second draw are numbered as drawn from the
 RTL with the counted tile state (design review R24 and R25), the other top rows as
 drawn before it. With the tests above the default draw gives, in ``signoff run ...
---only bench,coverage,mutants -j 3`` (folders ``build/signoff/mut2_slice`` and
-``mut2_top``):
+--only lock,design,bench,coverage,mutants -j 3`` (folders
+``build/signoff/mut_new_slice`` and ``mut_new_top``):
 
 .. list-table::
    :header-rows: 1
@@ -569,12 +582,15 @@ drawn before it. With the tests above the default draw gives, in ``signoff run .
      - 16 of 20
      - 13, 17, 26, 93, 95, 96, 107, answered above
    * - top
-     - 29 of 30 (one set aside by rule)
-     - 19 of 20
-     - 4 and 106, open
+     - 30 of 30 (one set aside by rule)
+     - 20 of 20
+     - none
 
-Before the added ``aborts`` readouts the slice gave 24 of 30 and 13 of 20 (folder
-``build/signoff/mut_merge_slice``). The twelve
-runs now take 749,990 cycles together, against 526,192 before, and
-``rtl_simulation_s`` was 11.3 s in ``mut2_slice`` and 7.5 s in ``mut2_top``, against
-5.4 s before them. Wall time depends on the machine's load.
+Before readouts 15 to 48 of ``aborts`` the slice gave 24 of 30 and 13 of 20 (folder
+``build/signoff/mut_merge_slice``). Before readouts 49 and 50 the top gave 29 of 30
+and 19 of 20, with 4 and 106 surviving (``mut_base``), and the slice gave the figures
+above (``mut2_slice``). The twelve runs now take 764,145 cycles together, against
+749,990 before readouts 49 and 50 and 526,192 before readouts 15 to 48.
+``rtl_simulation_s`` was 14.4 s in ``mut_new_slice`` and 15.3 s in ``mut_new_top``,
+against 14.9 s in ``mut_base``, and the mutants check took 590 s, 733 s and 806 s.
+Wall time depends on the machine's load.
