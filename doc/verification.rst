@@ -98,7 +98,7 @@ of the frame ahead of it.
 The aborts run
 ~~~~~~~~~~~~~~
 
-``aborts`` has 49 readouts. The later ones were added for the faults R23 to R25 and
+``aborts`` has 51 readouts. The later ones were added for the faults R23 to R25 and
 for mutants of the slice's tile state.
 
 .. list-table::
@@ -138,6 +138,11 @@ for mutants of the slice's tile state.
      - one readout a tile: a window of tile 31 held behind the running readout, a
        window of the tile under test behind it, then a seed frame that clears that
        tile; the next readout must wait for the update and read the tile as 0
+   * - 49, 50
+     - READOUT 49 straight after group 29, while slices 4 and 5 still write its row
+       31; a window of tile 31 held behind readout 49 and two windows of tile 16
+       behind it, the first still being written when READOUT 50 comes, so readout
+       50 must wait for both updates
 
 Case files
 ----------
