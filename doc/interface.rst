@@ -294,7 +294,11 @@ and half ``h = j % 2``. Lane i (bits [16i + 15 : 16i]) is the cell in tile colum
 is ``16 * (t % 16) + cx`` and its grid row is ``32 * s + 16 * (t / 16) + cy``.
 
 A tile that holds no valid data reads as 0 (see `Grid state`_). With
-``m_axis_tready`` high, the stream runs at one beat a cycle. The sink may lower
+``m_axis_tready`` high, the stream runs at one beat a cycle. A beat of a tile whose
+update from a group before the READOUT is still running waits for that update
+(see `Where requests meet`_), and comes at most 6 cycles after the update's last
+grid write: the bank read in the next cycle, the slice's pin register, the return
+queue, the output register and the skid buffer. The sink may lower
 ``m_axis_tready`` at any time, and no beat is lost.
 
 A readout is a snapshot at its place in the stream, in both directions: every

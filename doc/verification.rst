@@ -86,9 +86,8 @@ those of ``backpressure`` with a random ``m_axis_tready`` included.
   last of them is written.
 - From the second beat on, a beat is due in the cycle after the beat before it. A
   beat of a tile that has such an update may also wait until 6 cycles after the
-  update's last write. The 6 cycles are the bank read in the next cycle, the
-  slice's pin register, the return queue, the output register and the skid
-  buffer that drives the port.
+  update's last write, the latency that the interface document (Readout stream)
+  gives.
 
 Each cycle in which a beat is due, ``m_axis_tready`` is high and no beat comes
 makes that beat late. The first four late beats of a readout are each an error

@@ -608,9 +608,9 @@ def clears_behind_holds(case):
     # frame clears the tile. The clear must wait for that window to start,
     # and the next READOUT must wait for its update and read the tile as 0.
     # The idle cycles place the READOUT about 400 cycles before the running
-    # readout ends (measured on the RTL), so that the window falls within the
-    # bench's 1,500 cycles ahead of the next readout. With 2,800 idle cycles
-    # less 40 a tile, the readouts after tiles 1 and 2 failed the rate check.
+    # readout ends (measured on the RTL). They were chosen when the bench
+    # allowed a late beat only within 1,500 cycles of a tile's payload, and
+    # are kept so that the case stays as it was.
     for tile in range(TILES):
         seed = 0xD100 + tile
         case.pose_packet(with_flags(AHEAD, 0, 3))
