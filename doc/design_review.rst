@@ -198,7 +198,9 @@ run showed at the commit recorded in the run table.
        readout with ``m_axis_tready`` held high. With one credit a slice they take
        6,249 cycles (snapshot) and 6,249 and 6,270 (frames) and fail. ``workload``
        reads 6,144 beats in 6,144 cycles with one credit too, so it does not guard
-       this case
+       this case. Since the rate check follows the readout rule of the interface
+       document (run record readout-rate-rule), one credit a slice also fails
+       ``aborts`` and ``frames +gap_pct=20 +seed=2`` on late beats
    * - R23
      - In a seed frame a READOUT cuts a WINDOW GROUP short. The slices get the abort in
        the same cycle as ``read_start``, or the group's context only after it, and
