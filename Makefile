@@ -51,6 +51,7 @@ help:
 	@echo "make route-slice      detailed route and fill"
 	@echo "make final-slice      final database, netlists, GDS, abstract, timing views and picture"
 	@echo "make abstract-slice   LEF abstract and SS, TT and FF timing views of the routed slice"
+	@echo "make net-report-slice routed layers and cuts of the beat_valid buffer tree (NET_REPORT_DB)"
 	@echo "make synth-top        Yosys synthesis of rga_top with rga_slice as a black box"
 	@echo "make floorplan-top    top floorplan with the slice abstracts in two rows"
 	@echo "make signoff         every level to GDS, signoff on each, then the project's own checks"
@@ -255,6 +256,20 @@ $(SLICE)/power.rpt: $(SLICE)/3_4_dpl.odb $(SCRIPTS)/power_estimate.tcl
 	@grep '^POWER' $@
 
 power-slice: $(SLICE)/power.rpt
+
+# NET REPORT
+# Routed layers and cuts of each net of a port's buffer tree in a routed
+# slice database, with the resistance from its driver to its far load in
+# each SPEF of NET_REPORT_SPEF (run record slice-beat-valid). Outside CI.
+NET_REPORT_DB ?= $(SLICE)/5_3_eco.odb
+NET_REPORT_PORT ?= beat_valid
+NET_REPORT_SPEF ?= $(SLICE)/5_3_eco.spef
+NET_REPORT_LOADS ?=
+
+.PHONY: net-report-slice
+net-report-slice:
+	env NET_DB=$(NET_REPORT_DB) NET_PORT=$(NET_REPORT_PORT) NET_SPEF="$(NET_REPORT_SPEF)" NET_LOADS="$(NET_REPORT_LOADS)" \
+	  $(OPENROAD) -python $(SCRIPTS)/net_report.py
 
 # TOP
 $(eval $(call stamp,$(TOP)/synth.sha256,$(RTL) $(SCRIPTS)/synth.tcl $(SETTINGS) flow/rga_top.mk,$(rga_top_synth)))
