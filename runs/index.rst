@@ -329,6 +329,18 @@ estimate.
      - 0
      - 0
      - slice 44,095 cells, top 32,303 cells
+   * - `slice-beat-valid <slice_beat_valid.rst>`_
+     - 5444d2d on release-1.0's build
+     - rga_slice
+     - analysis of the first ECO round's output (no layout change): vias in
+       series on the ``beat_valid`` tree's M2 and M3 leaf nets
+     - -13.78 routed (+56.33 estimated on the same endpoint; +38.19 without
+       the tree's cut resistance)
+     - -200.9
+     - +11.40
+     - not run
+     - not run
+     - release-1.0's databases
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_, and the drop at 1.25 times virus
