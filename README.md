@@ -59,9 +59,12 @@ All twelve bench runs pass at both levels on the RTL of a087e88. In each level's
 release run every run also passes on the synthesized and the final netlist from
 three random starts and from all ones, memory BIST through the TAP among them.
 At the slice level coverage is 100% of lines and branches and the benches catch
-27 of 30 mutants and 16 of 20 in control logic; at the top 99.6% and 97.1%, 29 of
-30 and 19 of 20. The survivors are answered by tests, proofs or arguments in the
-verification notes, and signoff counts those without a test still. Beside the
+27 of 30 mutants and 16 of 20 in control logic (the slice's release-1.0.1
+sign-off run); at the top 99.6% and 97.1%, 30 of 30 and 20 of 20 (function run
+fn_top_101 at 2034a64, run record release-1.0.1). The slice's seven survivors are answered by
+tests, proofs or arguments in the verification notes, and signoff counts those
+without a test still. The readout rate is checked against the readout rule of the
+interface document on every readout (run record readout-rate-rule). Beside the
 bench, sweeps of the tile-state rules outside the repository (2,007 readouts
 against the model) passed on a087e88. The model's 35 tests pass.
 
@@ -140,15 +143,13 @@ synthesized top. `.ci/run` installs what it needs and calls it.
 Every miss of `signoff` stands in `signoff/pending` with its figure, and the file is
 empty at release 1.0. Beyond it:
 
-- The top's mutants run leaves two survivors in the slice's tile state (a
-  `closing` compare against a neighbouring tile index in slice 4, and bit 1 of tile
-  16's `wait_count` in slice 3), listed in the verification notes without a test.
-  The top passes its bars (29 of 30, 19 of 20).
 - The slice's `beat_valid` input net to the 512 beat registers read -13.78 ps
   routed after its ECO round had estimated +30.0 ps (slice-route-9), and the
-  scripted threshold swap closed it (5 cells). Repeaters at most 80 um apart did
-  not cure it (slice-wire-trial: +21.0 ps after the same swap), and the cause
-  is still open.
+  scripted threshold swap closed it (5 cells). The cause is the resistance of 74
+  vias in series on the M2/M3 staircase of one leaf net, 1,212 of its 2,353 ohm,
+  which the placement estimate does not count (run record slice-beat-valid).
+  Resistance-aware global routing of the critical nets, as at the top, is the
+  proposed fix. It changes the layout, so it waits for the next layout release.
 - The slice's worst transition is 306.6 ps against the Liberty limit of 320 ps
   (`_51463_/B`).
 - The top's SS timing view, as OpenSTA's `write_timing_model` wrote it, gives a
