@@ -34,7 +34,84 @@ $(TOP_VIEW_DIR)/rga_top_%.lib: $(TOP_VIEW_DIR)/views.sha256
 	  $(call run_openroad,$(SCRIPTS)/views.tcl)
 	@grep '^VIEWS' $@.log
 
-handoff-views: $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/rga_top_$(corner).lib)
+# CLOCK TREE PATHS
+# write_timing_model picks a view's earliest and latest clock sink by latency
+# with a block's own clock tree counted, and writes the sink's network
+# latency alone. The top's SS view came out with a rising min clock tree path
+# of 403.5 ps over a max of 262.3 ps, the slices' own tree left out of the
+# max (run record views-clock-tree). view_clock_tree.tcl writes each figure
+# again in the view's own session as report_clock_latency gives it with the
+# internal latency, and the hand-off ships those copies. The slice's views
+# are corrected the same way, which changes nothing where no sink has a tree
+# of its own, and the top's session reads the corrected ones.
+CLOCK_TREE_DIR := $(HANDOFF_WORK)/clock_tree
+CLOCK_TREE_SLEWS := 0 20 40 80 160
+CLOCK_TREE_SCRIPTS := $(SCRIPTS)/view_clock_tree.tcl $(SCRIPTS)/clock_tree_paths.tcl $(SCRIPTS)/libraries.tcl
+
+clock_tree = env DESIGN=$(1) CORNER=$(2) CLOCK_TREE_SLEWS="$(CLOCK_TREE_SLEWS)" VIEW_DB=$(3) VIEW_SPEF=$(4) VIEW_IN=$(5) VIEW_OUT=$$@ SDC_FILE=$(6) TIMING_VIEW=1 \
+  THREADS=$(HANDOFF_THREADS) LIB_FILES="$(call corner_libs,$(2))" $(7) \
+  $(OPENROAD) $(SCRIPTS)/view_clock_tree.tcl > $$@.log 2>&1 || { tail -20 $$@.log; exit 1; }; grep '^VIEWS' $$@.log
+
+define clock_tree_views
+$(eval $(call handoff_stamp,$(CLOCK_TREE_DIR)/rga_slice_$(1).sha256,$(SLICE)/final.odb $(SLICE)/rga_slice_$(1).spef \
+  $(SLICE)/rga_slice_$(1).lib $(SLICE_SDC) $(CLOCK_TREE_SCRIPTS) $(SETTINGS),$(CLOCK_TREE_SLEWS)))
+$(CLOCK_TREE_DIR)/rga_slice_$(1).lib: $(CLOCK_TREE_DIR)/rga_slice_$(1).sha256
+	$(call clock_tree,rga_slice,$(1),$(SLICE)/final.odb,$(SLICE)/rga_slice_$(1).spef,$(SLICE)/rga_slice_$(1).lib,$(SLICE_SDC),)
+
+$(eval $(call handoff_stamp,$(CLOCK_TREE_DIR)/rga_top_$(1).sha256,$(TOP)/final.odb $(SLICE)/rga_slice.lef \
+  $(TOP_SDC) $(CLOCK_TREE_SCRIPTS) $(SETTINGS),$(CLOCK_TREE_SLEWS)))
+$(CLOCK_TREE_DIR)/rga_top_$(1).lib: $(CLOCK_TREE_DIR)/rga_top_$(1).sha256 $(TOP_VIEW_DIR)/rga_top_$(1).lib \
+    $(CLOCK_TREE_DIR)/rga_slice_$(1).lib
+	$(call clock_tree,rga_top,$(1),$(TOP)/final.odb,$(TOP_VIEW_DIR)/rga_top_$(1).spef,$(TOP_VIEW_DIR)/rga_top_$(1).lib,$(TOP_SDC),\
+	  BLOCK_LEFS=$(SLICE)/rga_slice.lef BLOCK_LIBS=$(CLOCK_TREE_DIR)/rga_slice_$(1).lib)
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_tree_views,$(corner))))
+
+handoff-views: $(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_TREE_DIR)/rga_top_$(corner).lib $(CLOCK_TREE_DIR)/rga_slice_$(corner).lib)
+
+# FLAT CLOCK ARRIVALS
+# The clock arrivals that the views' figures are held to: each level timed
+# flat from the netlists that signoff wrote out, with the SPEF of the
+# corner, as make flat-timing times them, at every corner of the hand-off
+# (view_clock_range.tcl). The SPEF files are the hand-off's own, so that a
+# corner that signoff did not extract is covered.
+CLOCK_RANGE_NETLISTS := $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v
+
+clock_range = env DESIGN=$(1) CORNER=$(2) CLOCK_TREE_SLEWS="$(CLOCK_TREE_SLEWS)" RANGE_OUT=$$@ TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
+  SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v TOP_SPEF=$(HANDOFF)/rga_top_$(2).spef SLICE_SPEF=$(HANDOFF)/rga_slice_$(2).spef \
+  SDC_FILE=$(3) LIB_FILES="$(call corner_libs,$(2))" MACRO_LIBS="$(MACRO_LIBS)" \
+  timeout 3600 sta -no_init -exit -threads $(HANDOFF_THREADS) checks/view_clock_range.tcl > $$@.log 2>&1 \
+  || { tail -20 $$@.log; exit 1; }; grep '^RANGE .* nominal' $$@.log
+
+define clock_range_target
+$(eval $(call handoff_stamp,$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256,$(CLOCK_RANGE_NETLISTS) $(4) $(3) \
+  checks/view_clock_range.tcl $(SCRIPTS)/clock_tree_paths.tcl $(SETTINGS),$(CLOCK_TREE_SLEWS)))
+$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256: | $(4)
+$(CLOCK_TREE_DIR)/flat_$(1)_$(2).txt: $(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256
+	$(call clock_range,$(1),$(2),$(3))
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_slice,$(corner),$(SLICE_SDC),$(HANDOFF)/rga_slice_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_top,$(corner),$(TOP_SDC),\
+  $(HANDOFF)/rga_top_$(corner).spef $(HANDOFF)/rga_slice_$(corner).spef)))
+
+# CLOCK TREE CHECK
+# Every view that the hand-off ships, both levels at every corner, against
+# the flat arrivals of its level and corner: per edge, min must not exceed
+# max, and each must lie within the tolerance of the earliest and latest
+# flat arrival. The views are written from the flow's databases with their
+# own extraction, and the top's from the slice's view, whose scalar tree
+# path holds at the sharp edge of the slice's own session, while flat timing
+# sees the edge that the top's trunk delivers to each slice. The tolerance
+# covers those two differences (run record views-clock-tree).
+VIEW_CLOCK_TOLERANCE ?= 5
+VIEW_CLOCK_PAIRS := $(foreach level,rga_top rga_slice,$(foreach corner,$(HANDOFF_CORNERS),\
+  $(CLOCK_TREE_DIR)/$(level)_$(corner).lib $(CLOCK_TREE_DIR)/flat_$(level)_$(corner).txt))
+
+.PHONY: handoff-clock-check
+handoff-clock-check: $(VIEW_CLOCK_PAIRS)
+	@tclsh checks/view_clock_check.tcl $(VIEW_CLOCK_TOLERANCE) $(VIEW_CLOCK_PAIRS) > $(CLOCK_TREE_DIR)/check.log 2>&1; \
+	  status=$$?; grep -E '^(FAIL|view clock check)' $(CLOCK_TREE_DIR)/check.log; \
+	  test $$status -eq 0 && grep -q '^view clock check: PASS' $(CLOCK_TREE_DIR)/check.log
 
 # MODE CONSTRAINTS
 # Each mode's SDC as a plain file, written by OpenSTA from the project's SDC
@@ -109,7 +186,7 @@ integration-tables: $(HANDOFF_WORK)/rga_top/pins.csv $(HANDOFF_WORK)/rga_top/rga
 # without fill and tap cells, and with supply pins for LVS (_pg). The IR
 # maps and tables come from make ir-drop, which make signoff runs. The
 # testbench reads its cases from tests/cases/ below the folder it runs in.
-handoff: handoff-views handoff-sdc $(HANDOFF_SPEF) $(HANDOFF_WORK)/rga_top/pins.csv
+handoff: handoff-views handoff-clock-check handoff-sdc $(HANDOFF_SPEF) $(HANDOFF_WORK)/rga_top/pins.csv
 	mkdir -p $(HANDOFF)/tb/macros $(HANDOFF)/tb/tests/cases $(HANDOFF)/ir
 	cp $(TOP)/final.gds $(HANDOFF)/rga_top.gds
 	cp $(SLICE)/final.gds $(HANDOFF)/rga_slice.gds
@@ -120,7 +197,7 @@ handoff: handoff-views handoff-sdc $(HANDOFF_SPEF) $(HANDOFF_WORK)/rga_top/pins.
 	cp $(TOP_SIGNOFF)/layout/final.pg.v $(HANDOFF)/rga_top_pg.v
 	cp $(SLICE_SIGNOFF)/layout/final.v $(HANDOFF)/rga_slice.v
 	cp $(SLICE_SIGNOFF)/layout/final.pg.v $(HANDOFF)/rga_slice_pg.v
-	cp $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/rga_top_$(corner).lib $(SLICE)/rga_slice_$(corner).lib) $(HANDOFF)
+	cp $(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_TREE_DIR)/rga_top_$(corner).lib $(CLOCK_TREE_DIR)/rga_slice_$(corner).lib) $(HANDOFF)
 	cp $(HANDOFF_SDC) $(HANDOFF)
 	cp $(HANDOFF_WORK)/rga_top/pins.csv $(HANDOFF)/rga_top_pins.csv
 	cp tb/rga_tb.sv tb/rga_tb_pkg.sv $(HANDOFF)/tb
@@ -133,3 +210,30 @@ handoff: handoff-views handoff-sdc $(HANDOFF_SPEF) $(HANDOFF_WORK)/rga_top/pins.
 	cp $(SLICE_SIGNOFF)/power/power.log $(HANDOFF)/tb/rga_slice_power.log
 	cp $(IR_OUT)/summary.csv $(IR_OUT)/clock_cells.csv $(IR_OUT)/*_bins.csv $(IR_OUT)/*_ir.png $(IR_OUT).log $(HANDOFF)/ir
 	@ls $(HANDOFF) | grep -v '^work$$' | sed 's/^/HANDOFF /'
+
+# PORT PATHS THROUGH THE VIEWS
+# An ingress, a readout and both JTAG data paths between SoC registers
+# (tests/cases/soc_wrapper.v), timed through each corner's hand-off view and
+# through the netlists with their SPEF, for the integration notes. The
+# difference is the view's slack less the flat one.
+VIEW_PATHS_DIR := $(HANDOFF_WORK)/paths
+
+define view_path_target
+$(VIEW_PATHS_DIR)/$(2)_$(1).txt: $(CLOCK_TREE_DIR)/rga_top_$(1).lib $(HANDOFF)/rga_top_$(1).spef $(HANDOFF)/rga_slice_$(1).spef \
+    checks/view_paths.tcl tests/cases/soc_wrapper.v
+	@mkdir -p $$(@D)
+	env CORNER=$(1) MODEL=$(2) PATHS_OUT=$$@ VIEW_LIB=$(CLOCK_TREE_DIR)/rga_top_$(1).lib WRAPPER=tests/cases/soc_wrapper.v \
+	  TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v \
+	  TOP_SPEF=$(HANDOFF)/rga_top_$(1).spef SLICE_SPEF=$(HANDOFF)/rga_slice_$(1).spef \
+	  LIB_FILES="$(call corner_libs,$(1))" MACRO_LIBS="$(MACRO_LIBS)" \
+	  timeout 3600 sta -no_init -exit -threads $(HANDOFF_THREADS) checks/view_paths.tcl > $$@.log 2>&1 \
+	  || { tail -20 $$@.log; exit 1; }
+endef
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat,$(eval $(call view_path_target,$(corner),$(model)))))
+
+.PHONY: view-paths
+view-paths: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_PATHS_DIR)/view_$(corner).txt $(VIEW_PATHS_DIR)/flat_$(corner).txt)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  awk -v corner=$$corner '/^#/ { next } FNR == NR { view[$$1 " " $$3] = $$4; next } \
+	    { printf "PATHS %s %-8s %-5s view %9.2f flat %9.2f difference %+7.2f ps\n", corner, $$1, $$3, view[$$1 " " $$3], $$4, \
+	      view[$$1 " " $$3] - $$4 }' $(VIEW_PATHS_DIR)/view_$$corner.txt $(VIEW_PATHS_DIR)/flat_$$corner.txt; done

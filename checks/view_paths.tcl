@@ -1,0 +1,93 @@
+source [file dirname [info script]]/../flow/scripts/clock_tree_paths.tcl
+
+set corner $::env(CORNER)
+set model $::env(MODEL)
+
+# BLOCK
+# The block as its timing view of the corner, or flat: its netlist with the
+# slice's, each with its SPEF.
+foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
+  read_liberty $lib
+}
+if {$model eq "view"} {
+  read_liberty $::env(VIEW_LIB)
+} else {
+  read_verilog $::env(TOP_NETLIST)
+  read_verilog $::env(SLICE_NETLIST)
+}
+read_verilog $::env(WRAPPER)
+link_design soc_wrapper
+set_cmd_units -time ps -capacitance fF
+if {$model ne "view"} {
+  read_spef -path u_block $::env(TOP_SPEF)
+  set slices [get_cells -hierarchical -filter "ref_name == rga_slice"]
+  if {[llength $slices] == 0} {
+    error "PATHS no slice copies linked in u_block"
+  }
+  foreach slice $slices {
+    read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
+  }
+}
+
+# SOC CLOCKS
+# The SoC's registers are clocked as an integrator would balance them to the
+# block: their clock arrives midway between the min and max clock tree path
+# that the view gives for the rising edge of the block's clock pin. Both
+# models take the same arrival, from the view.
+set channel [open $::env(VIEW_LIB)]
+set groups [clock_tree_groups [read $channel]]
+close $channel
+set insertion {}
+foreach group $groups {
+  if {[dict get $group sense] ne "positive_unate"} continue
+  dict set insertion [dict get $group pin] [dict get $group bound] [dict get $group rise]
+}
+foreach pin {clk tck} {
+  if {![dict exists $insertion $pin min] || ![dict exists $insertion $pin max]} {
+    error "PATHS no rising clock tree path of $pin in $::env(VIEW_LIB)"
+  }
+  dict set insertion $pin mid [expr {([dict get $insertion $pin min] + [dict get $insertion $pin max]) / 2}]
+}
+
+create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name soc_clk -period 1000 [get_ports soc_clk]
+create_clock -name tck -period 20000 [get_ports tck]
+create_clock -name soc_tck -period 20000 [get_ports soc_tck]
+set_clock_latency -source [dict get $insertion clk mid] [get_clocks soc_clk]
+set_clock_latency -source [dict get $insertion tck mid] [get_clocks soc_tck]
+set_propagated_clock [all_clocks]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# The block's own SDC derates every cell and net by 0.95 early and 1.05
+# late, and the SoC does the same to the view, which holds nominal delays.
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+set_load 10 [all_outputs]
+
+# PATHS
+set channel [open $::env(PATHS_OUT) w]
+puts $channel [format "# %s %s: SoC clock arrival %.1f ps (clk), %.1f ps (tck)" $model $corner \
+  [dict get $insertion clk mid] [dict get $insertion tck mid]]
+foreach {label pin} {ingress s_axis_tvalid readout m_axis_tvalid jtag_in tdi jtag_out tdo} {
+  foreach {check side} {setup max hold min} {
+    set paths [find_timing_paths -through [get_pins u_block/$pin] -path_delay $side]
+    if {[llength $paths] != 1} {
+      error "PATHS no $check path through u_block/$pin"
+    }
+    set path [lindex $paths 0]
+    set slack [get_property $path slack]
+    if {![string is double -strict $slack]} {
+      error "PATHS $check path through u_block/$pin has no slack"
+    }
+    set line [format "%s %s %s %.2f %s %s" $label $pin $check $slack \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    puts $channel $line
+    puts "PATHS $model $corner $line"
+  }
+}
+close $channel
