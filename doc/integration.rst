@@ -409,8 +409,13 @@ Note that:
 
 - The top's timing views count the block's own clock tree into every arc from
   and to the ``clk`` pin, and carry it on that pin as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` (403.5 and 262.3 ps for a rising edge at SS, 265.9 and
-  519.7 ps for a falling one, as OpenSTA wrote them). The views must be timed
+  ``max_clock_tree_path``. As OpenSTA's ``write_timing_model`` wrote them in
+  release 1.0 they read 403.5 and 262.3 ps for a rising edge at SS and 265.9 and
+  519.7 ps for a falling one, because the writer leaves the slices' own trees out
+  of the figures (run record views-clock-tree). ``make handoff`` writes them again
+  after the model, as tables over the clock pin's input transition, and holds
+  every view to flat timing within 5 ps (``make handoff-clock-check``). The
+  corrected top views of the rebuilt release are not written yet. The views must be timed
   with the clock propagated to that pin. With an ideal clock, OpenSTA takes those
   figures off every arc. We placed the SS view between SoC registers
   (``DFFHQNx1_ASAP7_75t_R``, one at every data port) whose clock arrives 471.6 ps

@@ -75,8 +75,6 @@ handoff-views: $(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_TREE_DIR)/rga_top_$(c
 # corner, as make flat-timing times them, at every corner of the hand-off
 # (view_clock_range.tcl). The SPEF files are the hand-off's own, so that a
 # corner that signoff did not extract is covered.
-CLOCK_RANGE_NETLISTS := $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v
-
 clock_range = env DESIGN=$(1) CORNER=$(2) CLOCK_TREE_SLEWS="$(CLOCK_TREE_SLEWS)" RANGE_OUT=$$@ TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
   SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v TOP_SPEF=$(HANDOFF)/rga_top_$(2).spef SLICE_SPEF=$(HANDOFF)/rga_slice_$(2).spef \
   SDC_FILE=$(3) LIB_FILES="$(call corner_libs,$(2))" MACRO_LIBS="$(MACRO_LIBS)" \
@@ -84,15 +82,16 @@ clock_range = env DESIGN=$(1) CORNER=$(2) CLOCK_TREE_SLEWS="$(CLOCK_TREE_SLEWS)"
   || { tail -20 $$@.log; exit 1; }; grep '^RANGE .* nominal' $$@.log
 
 define clock_range_target
-$(eval $(call handoff_stamp,$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256,$(CLOCK_RANGE_NETLISTS) $(4) $(3) \
+$(eval $(call handoff_stamp,$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256,$(4) $(3) \
   checks/view_clock_range.tcl $(SCRIPTS)/clock_tree_paths.tcl $(SETTINGS),$(CLOCK_TREE_SLEWS)))
-$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256: | $(4)
+$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256: | $(filter %.spef,$(4))
 $(CLOCK_TREE_DIR)/flat_$(1)_$(2).txt: $(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256
 	$(call clock_range,$(1),$(2),$(3))
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_slice,$(corner),$(SLICE_SDC),$(HANDOFF)/rga_slice_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_slice,$(corner),$(SLICE_SDC),\
+  $(SLICE_SIGNOFF)/layout/final.v $(HANDOFF)/rga_slice_$(corner).spef)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_top,$(corner),$(TOP_SDC),\
-  $(HANDOFF)/rga_top_$(corner).spef $(HANDOFF)/rga_slice_$(corner).spef)))
+  $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v $(HANDOFF)/rga_top_$(corner).spef $(HANDOFF)/rga_slice_$(corner).spef)))
 
 # CLOCK TREE CHECK
 # Every view that the hand-off ships, both levels at every corner, against

@@ -341,6 +341,17 @@ estimate.
      - not run
      - not run
      - release-1.0's databases
+   * - `release-1.0.1 <release_1_0_1.rst>`_
+     - v1.0 (flow), d4aecdd (sign-off)
+     - rga_slice, rga_top
+     - v1.0 rebuilt from an empty folder; slice signoff run --release with the
+       readout rule; top flow to its first ECO round in this run
+     - slice +28.3 (signoff); top not reached
+     - 0
+     - slice +10.9 (signoff)
+     - 0
+     - 0
+     - slice 44,095 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_, and the drop at 1.25 times virus
@@ -353,3 +364,6 @@ class in `closure on the frozen outline <outline_closure.rst>`_.
 The testbench's readout rate check against the readout rule, with its negative
 run and the bench, coverage and mutant figures at both levels, is in
 `readout-rate-rule <readout_rate_rule.rst>`_.
+Why the top's timing views of release 1.0 carried a min clock tree path above
+the max, and the hand-off step and check that correct it, are in
+`views-clock-tree <views_clock_tree.rst>`_.

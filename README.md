@@ -99,6 +99,11 @@ starts with 'tool:'.
     make handoff                      # views for chip integration in build/handoff/
 
 `make signoff SIGNOFF_FLAGS=--release` gives the same as the first three lines.
+From an empty build folder it took about four hours in release-1.0 (slice flow 65
+minutes, top flow 128, the top's signoff run 52 minutes at 12 jobs, own checks
+13). A reproduction of v1.0 with the default job counts took 6.0 hours, about
+two of them in the top's signoff run at its default 4 jobs. On a slower machine (release-1.0.1) the slice's flow took
+114 minutes and the top's detailed route twice as long as in release-1.0.
 `make signoff SIGNOFF_FLAGS=--record` writes a run's figures to
 `runs/signoff.csv`. A release run compares its figures with that record, so the
 two flags are never given together. `make handoff` copies what sign-off judged
@@ -152,10 +157,16 @@ empty at release 1.0. Beyond it:
   proposed fix. It changes the layout, so it waits for the next layout release.
 - The slice's worst transition is 306.6 ps against the Liberty limit of 320 ps
   (`_51463_/B`).
-- The top's SS timing view, as OpenSTA's `write_timing_model` wrote it, gives a
-  rising `min_clock_tree_path` of 403.5 ps and a rising `max_clock_tree_path` of
-  262.3 ps on `clk`. We have not found why. Timed from the netlist with its SPEF,
-  as the integration notes do, the top gives sign-off's slack.
+- The top's SS timing view of release 1.0, as OpenSTA's `write_timing_model`
+  wrote it, gives a rising `min_clock_tree_path` of 403.5 ps and a rising
+  `max_clock_tree_path` of 262.3 ps on `clk`. The writer chooses the sinks with
+  the slices' own trees counted and then writes their network latency alone
+  (run record views-clock-tree). `make handoff` now writes the figures again as
+  `report_clock_latency -include_internal_latency` gives them and checks every
+  view of both levels against flat arrivals (`make handoff-clock-check`). Both
+  have run on the slice's views only: the top's views, the check on them and
+  the port paths through the views against the netlists (`make view-paths`)
+  wait for the top's rebuilt database.
 - The incremental global route of the ECO rounds takes the wires off every net
   that it routes again, and the routed-slew step can buffer nets that would stay
   under the limit (six of twelve in a scratch run at a lowered limit).
