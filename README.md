@@ -28,6 +28,13 @@ runs compare with. `signoff/pending` is empty. The run record (runs/release_1_0.
 gives the steps and times, and the items that are not closed are listed under Open
 items.
 
+Release 1.0.1 keeps these layouts and changes the testbench's readout rate check,
+two `aborts` readouts, the hand-off's timing views and documents. It is not
+tagged yet. The databases were built again from `v1.0`, and the slice's `signoff
+run --release` with the new bench passes with release 1.0's figures, while the
+top's sign-off, the own checks and `make handoff` on the rebuilt top have not run
+(run record release-1.0.1).
+
 ## Targets and results
 
 From the release-1.0 run (top and slice built at 52d04e5, judged with the release
