@@ -9,7 +9,7 @@ timing views. The build folder of release 1.0 was gone, so its databases were
 built again from a clean clone of ``v1.0`` (aa39542) into an empty folder, at
 the default thread counts (8 for the slice, 12 for the top).
 
-This record covers the part that ran. The top's flow had reached its first ECO
+This record covers the part that ran. The top's flow had reached its second ECO
 round when the session ended, so the top's release sign-off, the own checks,
 ``make handoff`` with the view check and the tag are still to come.
 
@@ -82,6 +82,9 @@ Times
    * - top, synthesis to detailed route
      - 123 minutes
      - 12 threads; global route 24.1, detailed route 87.4
+   * - top, first ECO round
+     - 53.5 minutes
+     - against 29.3 in release 1.0
 
 Not run: the top's release sign-off and own checks on the rebuilt databases,
 ``make handoff`` with the timing view check, and the tag ``v1.0.1``.
