@@ -9,7 +9,7 @@ set model $::env(MODEL)
 foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIBS)] {
   read_liberty $lib
 }
-if {$model eq "view"} {
+if {$model ne "flat"} {
   read_liberty $::env(VIEW_LIB)
 } else {
   read_verilog $::env(TOP_NETLIST)
@@ -18,7 +18,7 @@ if {$model eq "view"} {
 read_verilog $::env(WRAPPER)
 link_design soc_wrapper
 set_cmd_units -time ps -capacitance fF
-if {$model ne "view"} {
+if {$model eq "flat"} {
   read_spef -path u_block $::env(TOP_SPEF)
   set slices [get_cells -hierarchical -filter "ref_name == rga_slice"]
   if {[llength $slices] == 0} {
@@ -32,8 +32,10 @@ if {$model ne "view"} {
 # SOC CLOCKS
 # The SoC's registers are clocked as an integrator would balance them to the
 # block: their clock arrives midway between the min and max clock tree path
-# that the view gives for the rising edge of the block's clock pin. Both
-# models take the same arrival, from the view.
+# that the view gives for the rising edge of the block's clock pin. The view
+# and the flat block take the same arrival, from the view. With ideal clocks
+# (model ideal) every register is clocked at the edge, and OpenSTA takes the
+# view's clock tree paths off its arcs.
 set channel [open $::env(VIEW_LIB)]
 set groups [clock_tree_groups [read $channel]]
 close $channel
@@ -53,9 +55,11 @@ create_clock -name clk -period 1000 [get_ports clk]
 create_clock -name soc_clk -period 1000 [get_ports soc_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 create_clock -name soc_tck -period 20000 [get_ports soc_tck]
-set_clock_latency -source [dict get $insertion clk mid] [get_clocks soc_clk]
-set_clock_latency -source [dict get $insertion tck mid] [get_clocks soc_tck]
-set_propagated_clock [all_clocks]
+if {$model ne "ideal"} {
+  set_clock_latency -source [dict get $insertion clk mid] [get_clocks soc_clk]
+  set_clock_latency -source [dict get $insertion tck mid] [get_clocks soc_tck]
+  set_propagated_clock [all_clocks]
+}
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 

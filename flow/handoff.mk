@@ -75,8 +75,6 @@ handoff-views: $(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_TREE_DIR)/rga_top_$(c
 # corner, as make flat-timing times them, at every corner of the hand-off
 # (view_clock_range.tcl). The SPEF files are the hand-off's own, so that a
 # corner that signoff did not extract is covered.
-CLOCK_RANGE_NETLISTS := $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v
-
 clock_range = env DESIGN=$(1) CORNER=$(2) CLOCK_TREE_SLEWS="$(CLOCK_TREE_SLEWS)" RANGE_OUT=$$@ TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v \
   SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v TOP_SPEF=$(HANDOFF)/rga_top_$(2).spef SLICE_SPEF=$(HANDOFF)/rga_slice_$(2).spef \
   SDC_FILE=$(3) LIB_FILES="$(call corner_libs,$(2))" MACRO_LIBS="$(MACRO_LIBS)" \
@@ -84,15 +82,16 @@ clock_range = env DESIGN=$(1) CORNER=$(2) CLOCK_TREE_SLEWS="$(CLOCK_TREE_SLEWS)"
   || { tail -20 $$@.log; exit 1; }; grep '^RANGE .* nominal' $$@.log
 
 define clock_range_target
-$(eval $(call handoff_stamp,$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256,$(CLOCK_RANGE_NETLISTS) $(4) $(3) \
+$(eval $(call handoff_stamp,$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256,$(4) $(3) \
   checks/view_clock_range.tcl $(SCRIPTS)/clock_tree_paths.tcl $(SETTINGS),$(CLOCK_TREE_SLEWS)))
-$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256: | $(4)
+$(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256: | $(filter %.spef,$(4))
 $(CLOCK_TREE_DIR)/flat_$(1)_$(2).txt: $(CLOCK_TREE_DIR)/flat_$(1)_$(2).sha256
 	$(call clock_range,$(1),$(2),$(3))
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_slice,$(corner),$(SLICE_SDC),$(HANDOFF)/rga_slice_$(corner).spef)))
+$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_slice,$(corner),$(SLICE_SDC),\
+  $(SLICE_SIGNOFF)/layout/final.v $(HANDOFF)/rga_slice_$(corner).spef)))
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_top,$(corner),$(TOP_SDC),\
-  $(HANDOFF)/rga_top_$(corner).spef $(HANDOFF)/rga_slice_$(corner).spef)))
+  $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v $(HANDOFF)/rga_top_$(corner).spef $(HANDOFF)/rga_slice_$(corner).spef)))
 
 # CLOCK TREE CHECK
 # Every view that the hand-off ships, both levels at every corner, against
@@ -214,8 +213,9 @@ handoff: handoff-views handoff-clock-check handoff-sdc $(HANDOFF_SPEF) $(HANDOFF
 # PORT PATHS THROUGH THE VIEWS
 # An ingress, a readout and both JTAG data paths between SoC registers
 # (tests/cases/soc_wrapper.v), timed through each corner's hand-off view and
-# through the netlists with their SPEF, for the integration notes. The
-# difference is the view's slack less the flat one.
+# through the netlists with their SPEF, for the integration notes, and
+# through the view with ideal clocks. The difference is the view's slack
+# less the flat one.
 VIEW_PATHS_DIR := $(HANDOFF_WORK)/paths
 
 define view_path_target
@@ -229,11 +229,13 @@ $(VIEW_PATHS_DIR)/$(2)_$(1).txt: $(CLOCK_TREE_DIR)/rga_top_$(1).lib $(HANDOFF)/r
 	  timeout 3600 sta -no_init -exit -threads $(HANDOFF_THREADS) checks/view_paths.tcl > $$@.log 2>&1 \
 	  || { tail -20 $$@.log; exit 1; }
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat,$(eval $(call view_path_target,$(corner),$(model)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(eval $(call view_path_target,$(corner),$(model)))))
 
 .PHONY: view-paths
-view-paths: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_PATHS_DIR)/view_$(corner).txt $(VIEW_PATHS_DIR)/flat_$(corner).txt)
+view-paths: $(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(VIEW_PATHS_DIR)/$(model)_$(corner).txt))
 	@for corner in $(HANDOFF_CORNERS); do \
-	  awk -v corner=$$corner '/^#/ { next } FNR == NR { view[$$1 " " $$3] = $$4; next } \
-	    { printf "PATHS %s %-8s %-5s view %9.2f flat %9.2f difference %+7.2f ps\n", corner, $$1, $$3, view[$$1 " " $$3], $$4, \
-	      view[$$1 " " $$3] - $$4 }' $(VIEW_PATHS_DIR)/view_$$corner.txt $(VIEW_PATHS_DIR)/flat_$$corner.txt; done
+	  awk -v corner=$$corner '/^#/ { next } FILENAME ~ /view_/ { view[$$1 " " $$3] = $$4; next } \
+	    FILENAME ~ /ideal_/ { ideal[$$1 " " $$3] = $$4; next } \
+	    { key = $$1 " " $$3; printf "PATHS %s %-8s %-5s view %9.2f flat %9.2f difference %+7.2f ps, ideal %9.2f\n", \
+	      corner, $$1, $$3, view[key], $$4, view[key] - $$4, ideal[key] }' \
+	    $(VIEW_PATHS_DIR)/view_$$corner.txt $(VIEW_PATHS_DIR)/ideal_$$corner.txt $(VIEW_PATHS_DIR)/flat_$$corner.txt; done
