@@ -94,14 +94,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_top,$(c
   $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v $(HANDOFF)/rga_top_$(corner).spef $(HANDOFF)/rga_slice_$(corner).spef)))
 
 # CLOCK TREE CHECK
-# Every view that the hand-off ships, both levels at every corner, against
-# the flat arrivals of its level and corner: per edge, min must not exceed
-# max, and each must lie within the tolerance of the earliest and latest
-# flat arrival. The views are written from the flow's databases with their
-# own extraction, and the top's from the slice's view, whose scalar tree
-# path holds at the sharp edge of the slice's own session, while flat timing
-# sees the edge that the top's trunk delivers to each slice. The tolerance
-# covers those two differences (run record views-clock-tree).
+# Every view that the hand-off ships, both levels at every corner and input
+# transition, against the flat arrivals of its level and corner: per edge,
+# min must not exceed max, and each must lie within the tolerance of the
+# earliest and latest flat arrival. The top's figures come from its session
+# with the slices' views, whose tables are read at the edge that the trunk
+# delivers, and the flat run sees the slices' own clock nets. Release 1.0
+# differed by 2.0 ps at most (SS, rising max), and 5 ps, about 1% of the
+# insertion delay, leaves room for that while the v1.0 view was 229.7 ps off
+# (run record views-clock-tree).
 VIEW_CLOCK_TOLERANCE ?= 5
 VIEW_CLOCK_PAIRS := $(foreach level,rga_top rga_slice,$(foreach corner,$(HANDOFF_CORNERS),\
   $(CLOCK_TREE_DIR)/$(level)_$(corner).lib $(CLOCK_TREE_DIR)/flat_$(level)_$(corner).txt))
