@@ -27,12 +27,29 @@ if {$model eq "flat"} {
   foreach slice $slices {
     read_spef -path [get_full_name $slice] $::env(SLICE_SPEF)
   }
+
+  # OpenSTA keys a net's parasitics to its driver, which for an input port of
+  # the block is the SoC's register outside, so the SPEF of those nets is not
+  # annotated and the register would see the pins alone. Their wire goes on as
+  # a lumped load, as the view holds it in the pin's capacitance.
+  if {[exec grep -m 1 -F "*C_UNIT" $::env(TOP_SPEF)] ne "*C_UNIT 1 PF"} {
+    error "PATHS $::env(TOP_SPEF) is not in pF"
+  }
+  foreach port {s_axis_tvalid tdi} {
+    set entry [exec grep -m 1 -E "^\\*\[0-9\]+ $port\$" $::env(TOP_SPEF)]
+    set wire [exec grep -m 1 -F "*D_NET [lindex $entry 0] " $::env(TOP_SPEF)]
+    if {[llength $wire] != 3 || ![string is double -strict [lindex $wire 2]]} {
+      error "PATHS no wire capacitance of $port in $::env(TOP_SPEF)"
+    }
+    set_load [expr {[lindex $wire 2] * 1000.0}] [get_nets $port]
+  }
 }
 
 # SOC CLOCKS
 # The SoC's registers are clocked as an integrator would balance them to the
 # block: their clock arrives midway between the min and max clock tree path
-# that the view gives for the rising edge of the block's clock pin. The view
+# that the view gives for the rising edge of the block's clock pin at a
+# sharp edge. The view
 # and the flat block take the same arrival, from the view. With ideal clocks
 # (model ideal) every register is clocked at the edge, and OpenSTA takes the
 # view's clock tree paths off its arcs.
@@ -42,7 +59,7 @@ close $channel
 set insertion {}
 foreach group $groups {
   if {[dict get $group sense] ne "positive_unate"} continue
-  dict set insertion [dict get $group pin] [dict get $group bound] [dict get $group rise]
+  dict set insertion [dict get $group pin] [dict get $group bound] [lindex [dict get $group rise] 0]
 }
 foreach pin {clk tck} {
   if {![dict exists $insertion $pin min] || ![dict exists $insertion $pin max]} {

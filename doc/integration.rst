@@ -52,7 +52,7 @@ views, the SDC of each mode, the pin table). A missing input stops it.
      - ``make handoff-views``
    * -
      - ``rga_slice_SS.lib``, ``rga_slice_TT.lib``, ``rga_slice_FF.lib``
-     - ``make abstract-slice``
+     - ``make abstract-slice``, clock tree paths by ``make handoff-views``
    * - parasitics
      - ``rga_top_SS.spef``, ``_TT``, ``_FF``; ``rga_slice_SS.spef``, ``_TT``,
        ``_FF``
@@ -96,6 +96,15 @@ Things to know about the views:
 - The top's timing views are written without the SDC's driving cell. The
   slice's views time each data input's setup at 100 ps of input transition and
   limit every data input pin to it.
+- The views are nominal: OpenSTA writes them without the SDC's derates, so the
+  derates of the level that reads them apply.
+- The ``clk`` and ``tck`` pins of each view carry ``min_clock_tree_path`` and
+  ``max_clock_tree_path``, the earliest and latest arrival of each clock edge at
+  the level's clock sinks (registers and SRAM clock pins, inside the slices too
+  at the top), as tables over the input transition at the pin. OpenSTA's
+  ``write_timing_model`` left the slices' own tree out of some of the top's
+  figures, so the hand-off writes them again, and ``make handoff-clock-check``
+  holds every view to flat timing within 5 ps (see Clock).
 
 Outline and pins
 ----------------
@@ -136,6 +145,48 @@ slice-route-9, 35,097 registers and 72 SRAM clock pins):
      - 307.2 to 365.2
      - 58.1
      - 367.4
+
+These are late arrivals with the SDC's 5% late derate, from a port that the
+SDC's ``BUFx4_ASAP7_75t_R`` drives. The timing views give the tree from the bare
+pin and without derates, as tables over the input transition at the pin. At a
+sharp edge (release 1.0, held to flat timing of both netlists read the same way by
+``make handoff-clock-check``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - corner
+     - rising edge (ps)
+     - falling edge (ps)
+   * - ``rga_top``
+     - SS
+     - 403.5 to 494.0
+     - 430.4 to 519.7
+   * -
+     - TT
+     - 323.1 to 394.8
+     - 339.8 to 419.2
+   * -
+     - FF
+     - 279.2 to 346.2
+     - 291.5 to 367.8
+   * - ``rga_slice``
+     - SS
+     - 154.0 to 224.8
+     - 157.9 to 231.1
+   * -
+     - TT
+     - 120.4 to 175.3
+     - 122.9 to 182.8
+   * -
+     - FF
+     - 102.7 to 152.4
+     - 104.6 to 158.6
+
+At SS the top's earliest sink is a readout register of the top and its latest the
+read clock of a window bank in ``g_slice[5]``. A 40 ps edge at ``clk`` moves the
+top's SS figures about 8 ps later (411.0 to 501.4 ps rising).
 
 The specification's targets are at most 600 ps of insertion delay and 100 ps of
 skew, to match the DSP cluster, so the SoC's clock reaches the block's ``clk`` pin
@@ -409,17 +460,121 @@ Note that:
 
 - The top's timing views count the block's own clock tree into every arc from
   and to the ``clk`` pin, and carry it on that pin as ``min_clock_tree_path`` and
-  ``max_clock_tree_path`` (403.5 and 262.3 ps for a rising edge at SS, 265.9 and
-  519.7 ps for a falling one, as OpenSTA wrote them). The views must be timed
-  with the clock propagated to that pin. With an ideal clock, OpenSTA takes those
-  figures off every arc. We placed the SS view between SoC registers
-  (``DFFHQNx1_ASAP7_75t_R``, one at every data port) whose clock arrives 471.6 ps
-  after the block's ``clk`` pin (the reference register's late arrival), with the
-  SDC's uncertainty and 5% derate. With an ideal clock, hold at the outputs read
-  -312.8 ps (``m_axis_tvalid``) and setup at the inputs -53.0 ps
-  (``s_axis_tvalid``). With the clock propagated, the same case read +90.7 ps of
-  hold and +350.5 ps of setup.
+  ``max_clock_tree_path`` (see Clock). Time them with the clock propagated to
+  that pin. With an ideal clock, OpenSTA takes those figures off the view's arcs.
 - ``clk`` is a plain signal pin (``USE SIGNAL``) in ``rga_top.lef``.
 - Sign-off times with recovery and removal checks and clock gating checks on,
   which no SDC holds (``sta::set_recovery_removal_checks_enabled 1``,
   ``sta::set_gated_clk_checks_enabled 1``).
+
+Ports through the timing view
+-----------------------------
+
+We timed one ingress, one readout and both JTAG data ports between SoC registers
+(``DFFHQNx1_ASAP7_75t_R``, each driving or loading the block's pin directly)
+through the top's timing view of each corner, and through both netlists with
+their SPEF. The wrapper is ``tests/cases/soc_wrapper.v`` and the session
+``checks/view_paths.tcl`` (``make view-paths``). The SoC's clocks have the
+block's period, uncertainty and 5% derate, and arrive midway between the view's
+rising min and max clock tree path at a sharp edge (448.7, 359.0 and 312.7 ps for
+``clk`` at SS, TT and FF). OpenSTA keys a net's parasitics to its driver, so the
+SPEF of the block's input port nets, which the SoC's registers drive, is not
+annotated in the flat session; their wire (7.7 fF for ``s_axis_tvalid`` and
+``tdi``) is set on as a lumped load, as the view holds it in the pin's
+capacitance. The release-1.0 databases were read, with the flow's netlists and
+the SPEF of the views' sessions, since the top's sign-off had not run. The table
+gives the flat slack and the view's slack less the flat one, in ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - check
+     - SS flat
+     - SS view
+     - TT flat
+     - TT view
+     - FF flat
+     - FF view
+   * - ``s_axis_tvalid``
+     - setup
+     - +305.0
+     - +68.4
+     - +496.7
+     - +42.1
+     - +593.4
+     - +28.6
+   * -
+     - hold
+     - +276.2
+     - +11.8
+     - +181.5
+     - +16.3
+     - +126.7
+     - +19.6
+   * - ``m_axis_tvalid``
+     - setup
+     - +769.3
+     - -34.1
+     - +833.9
+     - -23.1
+     - +870.3
+     - -16.9
+   * -
+     - hold
+     - +66.8
+     - +46.8
+     - +38.3
+     - +34.0
+     - +18.9
+     - +26.1
+   * - ``tdi``
+     - setup
+     - +19,380.9
+     - +67.1
+     - +19,554.4
+     - +49.0
+     - +19,653.0
+     - +39.1
+   * -
+     - hold
+     - +313.0
+     - -19.6
+     - +220.7
+     - -14.7
+     - +167.8
+     - -11.1
+   * - ``tdo``
+     - setup
+     - +9,641.0
+     - -59.4
+     - +9,743.3
+     - -49.7
+     - +9,795.8
+     - -41.1
+   * -
+     - hold
+     - +10,215.5
+     - +62.1
+     - +10,143.4
+     - +51.0
+     - +10,098.6
+     - +44.2
+
+The view is optimistic for setup at the inputs, by up to 68.4 ps at SS, and for
+hold at the outputs, by up to 62.1 ps. We read three causes in the SS paths:
+
+- The view's input arcs are timed at a sharp edge, since the top's view session
+  has no driver and no input transition. A weak SoC register driving the pin's
+  9.8 fF gives a slow edge, which the block's first buffer passes on more slowly
+  in flat timing.
+- The view's setup and hold arcs are nominal checks, which the SoC's derates do
+  not touch, while flat timing derates the block's clock tree and data paths.
+- The view holds one delay from ``clk`` to each output, the late one, which the
+  SoC's early derate shortens by 5% (583.2 ps to ``m_axis_tvalid`` against 536.9 ps
+  flat).
+
+Setup at the inputs and hold at the outputs must therefore be timed from both
+netlists with their SPEF, or with margins of this size. With ideal clocks (OpenSTA
+taking the view's clock tree paths off its arcs, the SoC's registers clocked at the
+edge) every slack read 14.9 to 58.8 ps above the view's with propagated clocks.

@@ -338,3 +338,5 @@ The bump lattice of the 60 um west strip floorplan was chosen with an
 exploration model of the top's drop in `top-ir-plan <top_ir_plan.rst>`_.
 The two signed-off pairs, before and after the frozen outline, are compared by
 class in `closure on the frozen outline <outline_closure.rst>`_.
+The clock tree paths of the timing views of release 1.0 are traced, corrected and
+checked in `views-clock-tree <views_clock_tree.rst>`_.

@@ -100,8 +100,8 @@ starts with 'tool:'.
 `runs/signoff.csv`. A release run compares its figures with that record, so the
 two flags are never given together. `make handoff` copies what sign-off judged
 (GDS, LEF, netlists, databases, SPEF of every corner, the virus testbench and
-its activity, the IR maps) and writes the top's timing views, each mode's SDC as
-a plain file and the pin table. The integration notes describe the views, the
+its activity, the IR maps) and writes the top's timing views, the clock tree
+paths of both levels' views, each mode's SDC as a plain file and the pin table. The integration notes describe the views, the
 pin map, port budgets, clock, resets, scan, memory BIST and power.
 
 ## Layout of the repository
@@ -151,10 +151,15 @@ empty at release 1.0. Beyond it:
   is still open.
 - The slice's worst transition is 306.6 ps against the Liberty limit of 320 ps
   (`_51463_/B`).
-- The top's SS timing view, as OpenSTA's `write_timing_model` wrote it, gives a
-  rising `min_clock_tree_path` of 403.5 ps and a rising `max_clock_tree_path` of
-  262.3 ps on `clk`. We have not found why. Timed from the netlist with its SPEF,
-  as the integration notes do, the top gives sign-off's slack.
+- OpenSTA's `write_timing_model` picks a view's earliest and latest clock sink
+  with the slices' own tree counted and writes them without it, so the v1.0 top's
+  SS view gave `clk` a rising `min_clock_tree_path` of 403.5 ps over a
+  `max_clock_tree_path` of 262.3 ps (runs/views_clock_tree.rst). `make handoff`
+  now writes these figures again and holds them to flat timing within 5 ps; the
+  v1.0 hand-off was gathered before that. Between SoC registers the top's view
+  reads setup at the inputs up to 68.4 ps and hold at the outputs up to 62.1 ps
+  above flat timing at SS, so those must be timed from the netlists with their
+  SPEF (integration notes).
 - The incremental global route of the ECO rounds takes the wires off every net
   that it routes again, and the routed-slew step can buffer nets that would stay
   under the limit (six of twelve in a scratch run at a lowered limit).
