@@ -26,7 +26,8 @@ Hand-off views
 ``make handoff`` gathers the views into ``build/handoff/`` once ``make signoff``
 has built and judged both levels. It runs no flow stage: it copies what sign-off
 judged, and writes the few views that the flow does not make (the top's timing
-views, the SDC of each mode, the pin table). A missing input stops it.
+views, the clock tree paths of both levels' timing views, the SDC of each mode,
+the pin table). A missing input stops it.
 
 .. list-table::
    :header-rows: 1
@@ -566,8 +567,9 @@ hold at the outputs, by up to 62.1 ps. We read three causes in the SS paths:
 
 - The view's input arcs are timed at a sharp edge, since the top's view session
   has no driver and no input transition. A weak SoC register driving the pin's
-  9.8 fF gives a slow edge, which the block's first buffer passes on more slowly
-  in flat timing.
+  9.8 fF gives a slow edge (152 ps at SS), which the block's first buffer passes
+  on more slowly in flat timing (62.8 ps against 39.9 ps with the pins' load
+  alone).
 - The view's setup and hold arcs are nominal checks, which the SoC's derates do
   not touch, while flat timing derates the block's clock tree and data paths.
 - The view holds one delay from ``clk`` to each output, the late one, which the

@@ -41,9 +41,11 @@ $(TOP_VIEW_DIR)/rga_top_%.lib: $(TOP_VIEW_DIR)/views.sha256
 # of 403.5 ps over a max of 262.3 ps, the slices' own tree left out of the
 # max (run record views-clock-tree). view_clock_tree.tcl writes each figure
 # again in the view's own session as report_clock_latency gives it with the
-# internal latency, and the hand-off ships those copies. The slice's views
-# are corrected the same way, which changes nothing where no sink has a tree
-# of its own, and the top's session reads the corrected ones.
+# internal latency, as a table over the input transition at the clock pins
+# (CLOCK_TREE_SLEWS, ps), and the hand-off ships those copies. The slice's
+# views are written the same way first, and the top's session reads them.
+# At a sharp edge the slice's figures stay as OpenSTA wrote them, since no
+# sink of the slice has a tree of its own.
 CLOCK_TREE_DIR := $(HANDOFF_WORK)/clock_tree
 CLOCK_TREE_SLEWS := 0 20 40 80 160
 CLOCK_TREE_SCRIPTS := $(SCRIPTS)/view_clock_tree.tcl $(SCRIPTS)/clock_tree_paths.tcl $(SCRIPTS)/libraries.tcl

@@ -9,8 +9,8 @@ tree to the block from these figures. This record finds where each comes from,
 corrects them in the hand-off, and adds a check.
 
 What was run, on the release-1.0 rebuild of both levels (the flow's
-``final.odb``, views and SPEF of each level, read in place) with the branch at
-3be7a3f:
+``final.odb``, views and SPEF of each level, read in place) with the scripts of
+e424705:
 
 #. ``make handoff-views`` (OpenSTA 3.1.0 in OpenROAD 26Q2, 2 threads a session):
    the top's three views as the release wrote them, then the corrected copies of
