@@ -41,9 +41,11 @@ $(TOP_VIEW_DIR)/rga_top_%.lib: $(TOP_VIEW_DIR)/views.sha256
 # of 403.5 ps over a max of 262.3 ps, the slices' own tree left out of the
 # max (run record views-clock-tree). view_clock_tree.tcl writes each figure
 # again in the view's own session as report_clock_latency gives it with the
-# internal latency, and the hand-off ships those copies. The slice's views
-# are corrected the same way, which changes nothing where no sink has a tree
-# of its own, and the top's session reads the corrected ones.
+# internal latency, as a table over the input transition at the clock pins
+# (CLOCK_TREE_SLEWS, ps), and the hand-off ships those copies. The slice's
+# views are written the same way first, and the top's session reads them.
+# At a sharp edge the slice's figures stay as OpenSTA wrote them, since no
+# sink of the slice has a tree of its own.
 CLOCK_TREE_DIR := $(HANDOFF_WORK)/clock_tree
 CLOCK_TREE_SLEWS := 0 20 40 80 160
 CLOCK_TREE_SCRIPTS := $(SCRIPTS)/view_clock_tree.tcl $(SCRIPTS)/clock_tree_paths.tcl $(SCRIPTS)/libraries.tcl
@@ -94,14 +96,15 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call clock_range_target,rga_top,$(c
   $(TOP_SIGNOFF)/layout/final.v $(SLICE_SIGNOFF)/layout/final.v $(HANDOFF)/rga_top_$(corner).spef $(HANDOFF)/rga_slice_$(corner).spef)))
 
 # CLOCK TREE CHECK
-# Every view that the hand-off ships, both levels at every corner, against
-# the flat arrivals of its level and corner: per edge, min must not exceed
-# max, and each must lie within the tolerance of the earliest and latest
-# flat arrival. The views are written from the flow's databases with their
-# own extraction, and the top's from the slice's view, whose scalar tree
-# path holds at the sharp edge of the slice's own session, while flat timing
-# sees the edge that the top's trunk delivers to each slice. The tolerance
-# covers those two differences (run record views-clock-tree).
+# Every view that the hand-off ships, both levels at every corner and input
+# transition, against the flat arrivals of its level and corner: per edge,
+# min must not exceed max, and each must lie within the tolerance of the
+# earliest and latest flat arrival. The top's figures come from its session
+# with the slices' views, whose tables are read at the edge that the trunk
+# delivers, and the flat run sees the slices' own clock nets. Release 1.0
+# differed by 2.0 ps at most (SS, rising max), and 5 ps, about 1% of the
+# insertion delay, leaves room for that while the v1.0 view was 229.7 ps off
+# (run record views-clock-tree).
 VIEW_CLOCK_TOLERANCE ?= 5
 VIEW_CLOCK_PAIRS := $(foreach level,rga_top rga_slice,$(foreach corner,$(HANDOFF_CORNERS),\
   $(CLOCK_TREE_DIR)/$(level)_$(corner).lib $(CLOCK_TREE_DIR)/flat_$(level)_$(corner).txt))
@@ -213,8 +216,9 @@ handoff: handoff-views handoff-clock-check handoff-sdc $(HANDOFF_SPEF) $(HANDOFF
 # PORT PATHS THROUGH THE VIEWS
 # An ingress, a readout and both JTAG data paths between SoC registers
 # (tests/cases/soc_wrapper.v), timed through each corner's hand-off view and
-# through the netlists with their SPEF, for the integration notes. The
-# difference is the view's slack less the flat one.
+# through the netlists with their SPEF, for the integration notes, and
+# through the view with ideal clocks. The difference is the view's slack
+# less the flat one.
 VIEW_PATHS_DIR := $(HANDOFF_WORK)/paths
 
 define view_path_target
@@ -228,11 +232,13 @@ $(VIEW_PATHS_DIR)/$(2)_$(1).txt: $(CLOCK_TREE_DIR)/rga_top_$(1).lib $(HANDOFF)/r
 	  timeout 3600 sta -no_init -exit -threads $(HANDOFF_THREADS) checks/view_paths.tcl > $$@.log 2>&1 \
 	  || { tail -20 $$@.log; exit 1; }
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat,$(eval $(call view_path_target,$(corner),$(model)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(eval $(call view_path_target,$(corner),$(model)))))
 
 .PHONY: view-paths
-view-paths: $(foreach corner,$(HANDOFF_CORNERS),$(VIEW_PATHS_DIR)/view_$(corner).txt $(VIEW_PATHS_DIR)/flat_$(corner).txt)
+view-paths: $(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(VIEW_PATHS_DIR)/$(model)_$(corner).txt))
 	@for corner in $(HANDOFF_CORNERS); do \
-	  awk -v corner=$$corner '/^#/ { next } FNR == NR { view[$$1 " " $$3] = $$4; next } \
-	    { printf "PATHS %s %-8s %-5s view %9.2f flat %9.2f difference %+7.2f ps\n", corner, $$1, $$3, view[$$1 " " $$3], $$4, \
-	      view[$$1 " " $$3] - $$4 }' $(VIEW_PATHS_DIR)/view_$$corner.txt $(VIEW_PATHS_DIR)/flat_$$corner.txt; done
+	  awk -v corner=$$corner '/^#/ { next } FILENAME ~ /view_/ { view[$$1 " " $$3] = $$4; next } \
+	    FILENAME ~ /ideal_/ { ideal[$$1 " " $$3] = $$4; next } \
+	    { key = $$1 " " $$3; printf "PATHS %s %-8s %-5s view %9.2f flat %9.2f difference %+7.2f ps, ideal %9.2f\n", \
+	      corner, $$1, $$3, view[key], $$4, view[key] - $$4, ideal[key] }' \
+	    $(VIEW_PATHS_DIR)/view_$$corner.txt $(VIEW_PATHS_DIR)/ideal_$$corner.txt $(VIEW_PATHS_DIR)/flat_$$corner.txt; done

@@ -364,6 +364,5 @@ class in `closure on the frozen outline <outline_closure.rst>`_.
 The testbench's readout rate check against the readout rule, with its negative
 run and the bench, coverage and mutant figures at both levels, is in
 `readout-rate-rule <readout_rate_rule.rst>`_.
-Why the top's timing views of release 1.0 carried a min clock tree path above
-the max, and the hand-off step and check that correct it, are in
-`views-clock-tree <views_clock_tree.rst>`_.
+The clock tree paths of the timing views of release 1.0 are traced, corrected and
+checked in `views-clock-tree <views_clock_tree.rst>`_.

@@ -115,8 +115,8 @@ two of them in the top's signoff run at its default 4 jobs. On a slower machine 
 `runs/signoff.csv`. A release run compares its figures with that record, so the
 two flags are never given together. `make handoff` copies what sign-off judged
 (GDS, LEF, netlists, databases, SPEF of every corner, the virus testbench and
-its activity, the IR maps) and writes the top's timing views, each mode's SDC as
-a plain file and the pin table. The integration notes describe the views, the
+its activity, the IR maps) and writes the top's timing views, the clock tree
+paths of both levels' views, each mode's SDC as a plain file and the pin table. The integration notes describe the views, the
 pin map, port budgets, clock, resets, scan, memory BIST and power.
 
 ## Layout of the repository
@@ -164,16 +164,19 @@ empty at release 1.0. Beyond it:
   proposed fix. It changes the layout, so it waits for the next layout release.
 - The slice's worst transition is 306.6 ps against the Liberty limit of 320 ps
   (`_51463_/B`).
-- The top's SS timing view of release 1.0, as OpenSTA's `write_timing_model`
-  wrote it, gives a rising `min_clock_tree_path` of 403.5 ps and a rising
-  `max_clock_tree_path` of 262.3 ps on `clk`. The writer chooses the sinks with
-  the slices' own trees counted and then writes their network latency alone
-  (run record views-clock-tree). `make handoff` now writes the figures again as
-  `report_clock_latency -include_internal_latency` gives them and checks every
-  view of both levels against flat arrivals (`make handoff-clock-check`). Both
-  have run on the slice's views only: the top's views, the check on them and
-  the port paths through the views against the netlists (`make view-paths`)
-  wait for the top's rebuilt database.
+- OpenSTA's `write_timing_model` picks a view's earliest and latest clock sink
+  with the slices' own tree counted and writes them without it, so the v1.0 top's
+  SS view gave `clk` a rising `min_clock_tree_path` of 403.5 ps over a
+  `max_clock_tree_path` of 262.3 ps (run record views-clock-tree). `make handoff`
+  now writes these figures again and holds them to flat timing within 5 ps
+  (`make handoff-clock-check`). On the rebuilt top database, with the flow's
+  netlists and each view session's SPEF, the corrected views came within 2.0 ps
+  of flat arrivals at every corner, and the v1.0 SS view failed the check.
+  `make handoff` itself has not run on release 1.0.1, since the top's sign-off
+  folder does not exist yet. Between SoC registers the top's view reads setup at
+  the inputs up to 68.4 ps and hold at the outputs up to 62.1 ps above flat
+  timing at SS, so those must be timed from the netlists with their SPEF
+  (integration notes).
 - The incremental global route of the ECO rounds takes the wires off every net
   that it routes again, and the routed-slew step can buffer nets that would stay
   under the limit (six of twelve in a scratch run at a lowered limit).
