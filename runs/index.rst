@@ -345,8 +345,8 @@ estimate.
      - v1.0 (flow), d4aecdd (sign-off)
      - rga_slice, rga_top
      - v1.0 rebuilt from an empty folder; slice signoff run --release with the
-       readout rule; top flow to its second ECO round in this run
-     - slice +28.3 (signoff); top not reached
+       readout rule; top flow to GDS, its sign-off not run
+     - slice +28.3 (signoff); top +30.91 (flow)
      - 0
      - slice +10.9 (signoff)
      - 0

@@ -9,9 +9,11 @@ timing views. The build folder of release 1.0 was gone, so its databases were
 built again from a clean clone of ``v1.0`` (aa39542) into an empty folder, at
 the default thread counts (8 for the slice, 12 for the top).
 
-This record covers the part that ran. The top's flow had reached its second ECO
-round when the session ended, so the top's release sign-off, the own checks,
-``make handoff`` with the view check and the tag are still to come.
+This record covers the part that ran. The top's flow reached its GDS at 03:29
+UTC after 240 minutes. Its release sign-off, which took 52 minutes at 12 jobs in
+release 1.0 and would take about twice that here, was not started, since it
+could not have ended within the session. The own checks, ``make handoff`` with
+the view check and the tag are still to come.
 
 What was run
 ------------
@@ -82,9 +84,18 @@ Times
    * - top, synthesis to detailed route
      - 123 minutes
      - 12 threads; global route 24.1, detailed route 87.4
-   * - top, first ECO round
-     - 53.5 minutes
-     - against 29.3 in release 1.0
+   * - top, ECO rounds
+     - 53.5 and 55.4 minutes
+     - against 29.3 and 27.0 in release 1.0
+   * - top, synthesis to GDS
+     - 239.6 minutes
+     - against 128 in release 1.0; the flow's last stage reads setup +30.91 ps
+       and hold +11.89 ps with no cell swapped
+
+The top's rebuilt ``final.odb`` served the timing view work (run record
+views-clock-tree): its corrected views came within 2.0 ps of flat arrivals at
+every corner, timed from the flow's netlists with each view session's SPEF.
 
 Not run: the top's release sign-off and own checks on the rebuilt databases,
-``make handoff`` with the timing view check, and the tag ``v1.0.1``.
+``make handoff`` itself with the timing view check on sign-off's netlists and
+SPEF, and the tag ``v1.0.1``.
