@@ -176,7 +176,12 @@ empty at release 1.0. Beyond it:
   folder does not exist yet. Between SoC registers the top's view reads setup at
   the inputs up to 68.4 ps and hold at the outputs up to 62.1 ps above flat
   timing at SS, so those must be timed from the netlists with their SPEF
-  (integration notes).
+  (integration notes). Writing the top's views at a set input transition, as the
+  slice's are, might reduce the input optimism and has not been tried.
+- The top SDC's comment says the slice views carry late-derated arcs, but a view
+  written with and without the derates is the same file, while its `clk` to
+  `read_data[38]` arc at FF (about 263 ps at 10 fF) lies nearer the derated
+  arrival (263.6 ps) than the nominal one (251.0 ps). Not resolved.
 - The incremental global route of the ECO rounds takes the wires off every net
   that it routes again, and the routed-slew step can buffer nets that would stay
   under the limit (six of twelve in a scratch run at a lowered limit).
