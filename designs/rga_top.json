@@ -74,7 +74,7 @@
       "+test=reset_readout",
       "+test=mbist",
       "+test=mbist_stuck",
-      "+test=jtag",
+      "+test=jtag +tck_ns=80",
       "+test=aborts"
     ]
   },

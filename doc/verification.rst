@@ -57,10 +57,12 @@ that makes no progress for 50,000 cycles.
      - memory BIST between frames, and ``rst_n`` and ``trst_n`` in each cycle of the
        run level's crossing, during a run and after it
    * - ``mbist_stuck``
-     - memory BIST with a stuck-at bit planted in one window macro and one grid macro
-   * - ``jtag``
-     - TAP traffic and ``trst_n`` beside the streams, then both resets together and a
-       readout in the first cycle after them
+     - memory BIST with a stuck-at bit planted in one window macro and one grid
+       macro, and ``rst_n`` pulsed between captures of that run's result
+   * - ``jtag +tck_ns=80``
+     - TAP traffic and ``trst_n`` beside the streams with ``tck`` at 80 ns, then both
+       resets together and a readout in the first cycle after them, then the update
+       edge and STATUS checks below
    * - ``aborts``
      - groups cut short by header, payload and READOUT, updates held behind a
        running readout, POSEs behind cut groups (see below)
@@ -164,6 +166,50 @@ for mutants of the slice's tile state.
        31; a window of tile 31 held behind readout 49 and two windows of tile 16
        behind it, the first still being written when READOUT 50 comes, so readout
        50 must wait for both updates
+
+TAP update edge and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+IEEE 1149.1 latches the run level, the STATUS request and the instruction on the
+falling ``tck`` edge in Update-DR or Update-IR. The testbench times the ports from
+that edge (1.5 ``tck`` periods after Exit1-DR is entered) in every BIST run, and the
+``jtag`` run drives ``tck`` at 80 ns, so that half a ``tck`` period is 40 ``clk``
+cycles and an update on the wrong edge cannot hide in the allowances. The limits are:
+
+- ``s_axis_tready`` and ``m_axis_tvalid`` are low from the 6th rising ``clk`` edge
+  after the Update-DR that raises the run level.
+- ``s_axis_tready`` is high again by the 64th rising edge after the run level falls,
+  counted from the falling edge in Update-DR, or from the fall of ``trst_n``.
+- The capture straight after the Update-DR that lowers the run level or withdraws
+  the STATUS request (``tms`` high in Update-DR) reads ``done`` or ``ready`` as 0
+  with zeros above it. This runs after every BIST run and every STATUS read.
+- In ``jtag``, one run level is lowered with ``tck`` held low for 400 ns after its
+  falling edge in Update-DR, which IEEE 1149.1 allows. The ports must still open
+  within the 64 cycles.
+- In ``jtag``, the STATUS request is raised while headers of an unknown type arrive
+  one a cycle, from 30 cycles before that falling edge on, 90 in all. The snapshot
+  must hold every error whose beat was accepted more than 4 cycles before the edge
+  and none accepted more than 4 cycles after it. We take an error as counted within
+  4 cycles of its beat, which the parser meets with one cycle.
+
+The results must stay whole across ``rst_n``:
+
+- In ``mbist_stuck``, after the first run has finished with two fail bits and the
+  run level is still high, ``rst_n`` is pulsed for 3 ``clk`` periods before each of
+  16 captures. It falls 1.1 to 44.2 ns ahead of the ``tck`` edge that loads
+  Capture-DR, so the capture lands on the first or the second rising ``tck`` edge
+  after the reset has acted. Each capture must read ``done`` with the run's own fail
+  bits, and ``done`` must stay 1 until the run level falls. ``mbist`` checks the same
+  for a run without faults.
+- In ``jtag``, a STATUS request is held through new errors and 8 ``rst_n`` pulses
+  placed the same way over two ``tck`` periods. Every capture must read ``ready``
+  with the first snapshot. A new request then reads the counters cleared by the
+  reset, and requests raised while ``rst_n`` is low or during a BIST run must read
+  ``ready`` 0 until that ends and are then answered.
+
+The instruction register's update edge cannot be seen at the ports. The instruction
+is only used from Capture-DR on, at least one rising edge after Update-IR, so both
+edges give the same scans, and the testbench does not check it.
 
 Case files
 ----------

@@ -14,8 +14,9 @@ module rga_tb;
   localparam int LATE_MESSAGES = 4;                     // late beats reported one by one in a readout
   localparam int REOPEN_CYCLES = 64;                    // ready high again after a reset or BIST
   localparam int RELEASE_CYCLES = 6;                    // last update write to the tile's beat
+  localparam int CLOSE_CYCLES = 6;                      // Update-DR falling edge to the ports closed for BIST
+  localparam int COPY_CYCLES = 4;                       // Update-DR falling edge to the STATUS copy
   localparam int TILES = 32;
-  localparam real TCK_PERIOD_NS = 20.0;
   localparam real TCK_PHASE_NS = 3.7;                   // never on a clk edge
   localparam logic [31:0] IDCODE_VALUE = 32'h1B0B_1001;
   localparam logic [3:0] IR_IDCODE = 4'b0001;
@@ -72,6 +73,8 @@ module rga_tb;
   string       test_name = "";
   real         period_ns = 1.0;
   real         drive_skew_ns = 0.25;
+  real         tck_period_ns = 20.0;
+  real         tck_low_extra_ns = 0.0;             // stretches the next low phase of tck once
   int unsigned random_state = 32'h2545_F491;
   int          gap_pct = 0;
   int          max_cycles = 3000000;
@@ -112,6 +115,8 @@ module rga_tb;
   bit          run_level_model = 0;
   bit          bist_owns = 0;
   real         bist_close_by = 0.0;
+  bit          close_open_reported = 0;
+  int          close_edge = 0;
   logic [3:0]  current_ir = IR_IDCODE;
   bit          tap_busy = 0;
   bit          tap_needs_reset = 1;
@@ -228,13 +233,21 @@ module rga_tb;
   end
 
   initial begin
+    real low_ns;
+
     tck = 1'b0;
+    if ($value$plusargs("tck_ns=%f", tck_period_ns)) begin
+      if (tck_period_ns <= 0.0)
+        tck_period_ns = 20.0;
+    end
     #(TCK_PHASE_NS);
     forever begin
       tck = 1'b1;
-      #(TCK_PERIOD_NS / 2.0);
+      #(tck_period_ns / 2.0);
       tck = 1'b0;
-      #(TCK_PERIOD_NS / 2.0);
+      low_ns = tck_period_ns / 2.0 + tck_low_extra_ns;
+      tck_low_extra_ns = 0.0;
+      #(low_ns);
     end
   end
 
@@ -539,8 +552,18 @@ module rga_tb;
                        cycle - reset_rise_cycle));
 
       // ports closed while BIST owns the macros
-      if (bist_owns && rst_n && $realtime >= bist_close_by && (s_ready_sample || m_valid_sample))
-        fail($sformatf("s_axis_tready %0b m_axis_tvalid %0b while memory BIST owns the macros", s_ready_sample, m_valid_sample));
+      if (bist_owns && rst_n && $realtime >= bist_close_by) begin
+        close_edge = CLOSE_CYCLES + int'($floor(($realtime - bist_close_by) / period_ns));
+        if ((s_ready_sample || m_valid_sample) && !close_open_reported) begin
+          fail($sformatf("s_axis_tready %0b m_axis_tvalid %0b at rising clk edge %0d after the falling tck edge in the Update-DR that raised the MBIST run level",
+                         s_ready_sample, m_valid_sample, close_edge));
+          close_open_reported = 1;
+        end
+        else if (!s_ready_sample && !m_valid_sample && close_open_reported) begin
+          $display("NOTE cycle %0d: ports closed at rising clk edge %0d after that falling tck edge", cycle, close_edge);
+          close_open_reported = 0;
+        end
+      end
 
       // ready again after a reset or BIST
       if (reopen_pending && rst_n && !bist_owns) begin
@@ -675,7 +698,7 @@ module rga_tb;
     if (bist_owns) begin
       bist_owns = 0;
       reopen_pending = 1;
-      reopen_deadline = $realtime + 40.0 + REOPEN_CYCLES * period_ns;
+      reopen_deadline = $realtime + (REOPEN_CYCLES + 0.5) * period_ns;
       reopen_reason = "trst_n ended a BIST run";
     end
   end
@@ -959,26 +982,41 @@ module rga_tb;
       shift_ir(instruction);
   endtask
 
+  // From Exit1-DR through Update-DR straight into the next scan (tms high in
+  // Update-DR), with tck held low for hold_ns after its falling edge there.
+  task automatic rescan_dr(int length, logic [127:0] data_in, output logic [127:0] data_out, input real hold_ns);
+    bit unused;
+
+    tap_step(1'b1, 1'b0, unused);
+    tck_low_extra_ns = hold_ns;
+    shift_dr_to_exit(length, data_in, data_out);
+  endtask
+
   // MBIST DATA REGISTER
   // The run level follows bit 0 of every scan, so the bookkeeping is done in Exit1-DR.
+  // The level changes at the falling tck edge in Update-DR, 1.5 tck periods after
+  // Exit1-DR is entered, also when tck is then held low.
   task automatic mbist_scan_to_exit(bit run, output bit done, output logic [63:0] fails);
     logic [127:0] captured;
+    real          update_fall;
 
     select_ir(IR_MBIST);
     shift_dr_to_exit(65, {127'b0, run}, captured);
     done = captured[0];
     fails = captured[64:1];
+    update_fall = $realtime + 1.5 * tck_period_ns;
     if (run && !run_level_model && rst_n) begin
       cut_readouts("memory BIST");
       bist_owns = 1;
       reopen_pending = 0;
-      bist_close_by = $realtime + 2.0 * TCK_PERIOD_NS + 8.0 * period_ns;
+      bist_close_by = update_fall + (CLOSE_CYCLES - 0.5) * period_ns;
+      close_open_reported = 0;
     end
     if (!run && bist_owns) begin
       bist_owns = 0;
       reopen_pending = 1;
-      reopen_deadline = $realtime + 2.0 * TCK_PERIOD_NS + REOPEN_CYCLES * period_ns;
-      reopen_reason = "the MBIST run level was written 0";
+      reopen_deadline = update_fall + (REOPEN_CYCLES + 0.5) * period_ns;
+      reopen_reason = "the falling tck edge in the Update-DR that wrote the MBIST run level 0";
     end
     run_level_model = run;
   endtask
@@ -986,6 +1024,21 @@ module rga_tb;
   task automatic mbist_scan(bit run, output bit done, output logic [63:0] fails);
     mbist_scan_to_exit(run, done, fails);
     tap_update();
+  endtask
+
+  // The next capture comes straight after the Update-DR that lowers the level,
+  // where done and the fail bits must already read 0.
+  task automatic mbist_lower_checked(string situation, real hold_ns);
+    bit           done;
+    logic [63:0]  fails;
+    logic [127:0] captured;
+
+    mbist_scan_to_exit(1'b0, done, fails);
+    rescan_dr(65, '0, captured, hold_ns);
+    tap_update();
+    if (captured[64:0] != 0)
+      fail($sformatf("MBIST reads done %0b fail bits %016h in the capture right after the run level was written 0 (%s)",
+                     captured[0], captured[64:1], situation));
   endtask
 
   task automatic check_no_pass(string situation);
@@ -1150,8 +1203,6 @@ module rga_tb;
   task automatic run_bist_command();
     logic [63:0] expected_fails;
     real         start_time;
-    bit          done;
-    logic [63:0] fails;
 
     idle_stream();
     bist_commands++;
@@ -1167,7 +1218,9 @@ module rga_tb;
     end
     mbist_run_to_done(expected_fails, start_time);
     check_fails_held(expected_fails);
-    mbist_scan(1'b0, done, fails);
+    if (test_name == "mbist_stuck" && bist_commands == 1)
+      bist_result_across_reset(expected_fails);
+    mbist_lower_checked($sformatf("BIST command %0d", bist_commands), 0.0);
     clear_faults();
     if (test_name == "mbist" && bist_commands == 1) begin
       wait_cycles(REOPEN_CYCLES + 8);
@@ -1175,6 +1228,47 @@ module rga_tb;
     end
     tap_release();
     wait_cycles(REOPEN_CYCLES + 8);
+  endtask
+
+  // RESULT ACROSS rst_n
+  // A finished run keeps done and its fail bits through rst_n while the run
+  // level stays high. rst_n falls lead ns before the rising tck edge that loads
+  // Capture-DR, so that the capture comes at the first or the second rising
+  // edge after the reset has acted, then at later ones. The sweep starts inside
+  // the first edge's window, where a result cleared by the first pulse shows torn.
+  // A torn capture and a lost done are reported apart.
+  task automatic bist_result_across_reset(logic [63:0] expected_fails);
+    bit          done;
+    logic [63:0] fails;
+    real         lead;
+    int          lost;
+
+    lost = 0;
+    for (int step = 0; step < 16; step++) begin
+      lead = ((step + 3) % 16 + 0.37) * (2.0 * tck_period_ns + 6.0 * period_ns) / 16.0;
+      @(posedge tck);
+      fork
+        mbist_scan(1'b1, done, fails);
+        begin
+          #(3.0 * tck_period_ns - lead);
+          rst_n = 1'b0;
+          #(3 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      if (done ? fails != expected_fails : fails != 0)
+        fail($sformatf("MBIST reads done %0b fail bits %016h with rst_n falling %.1f ns before Capture-DR, the run's fail bits are %016h",
+                       done, fails, lead, expected_fails));
+      if (!done)
+        lost++;
+      wait_cycles(REOPEN_CYCLES + 8);
+    end
+    mbist_scan(1'b1, done, fails);
+    if (!done)
+      lost++;
+    if (lost > 0)
+      fail($sformatf("MBIST reads done 0 in %0d of 17 captures after rst_n with the run level high, so the finished run's result is lost",
+                     lost));
   endtask
 
   // MBIST LEVEL CROSSINGS
@@ -1258,14 +1352,14 @@ module rga_tb;
     check_ports_open(3000, "trst_n during a run");
     check_no_pass("trst_n during a run");
 
-    // rst_n after a run, run level still high
+    // rst_n after a run, run level still high: the result stays
     mbist_run_to_done('0, start_time);
     pulse_rst_n(3, '0);
     check_ports_open(200, "rst_n after a run");
     mbist_scan(1'b1, done, fails);
-    if (done || fails != 0)
-      fail($sformatf("MBIST reads done %0b fails %016h after rst_n after a run", done, fails));
-    mbist_scan(1'b0, done, fails);
+    if (!done || fails != 0)
+      fail($sformatf("MBIST reads done %0b fails %016h after rst_n after a run, expected done 1 and no fail bits", done, fails));
+    mbist_lower_checked("rst_n after a run", 0.0);
     wait_cycles(REOPEN_CYCLES + 8);
 
     // trst_n after a run
@@ -1275,6 +1369,19 @@ module rga_tb;
     check_idcode("trst_n after a run");
     check_ports_open(200, "trst_n after a run");
     check_no_pass("trst_n after a run");
+  endtask
+
+  // The next capture comes straight after the Update-DR that withdraws the
+  // request, where ready and the counters must already read 0.
+  task automatic status_withdraw_checked(real hold_ns);
+    logic [127:0] captured;
+
+    shift_dr_to_exit(33, 128'd0, captured);
+    rescan_dr(33, 128'd0, captured, hold_ns);
+    tap_update();
+    if (captured[32:0] != 0)
+      fail($sformatf("STATUS reads ready %0b counters %08h in the capture right after the request was withdrawn", captured[0],
+                     captured[32:1]));
   endtask
 
   // op 0x07: error counters through STATUS
@@ -1306,8 +1413,179 @@ module rga_tb;
                      expected_counters[23:16], expected_counters[15:8], expected_counters[7:0]));
     else
       $display("NOTE cycle %0d: STATUS counters %08h as expected", cycle, captured[32:1]);
-    shift_dr(33, 128'd0, captured);
+    status_withdraw_checked(0.0);
     tap_release();
+  endtask
+
+  // UPDATE EDGE AND RESETS AT THE SLOW TCK
+  // The jtag run drives tck at 80 ns, so half a tck period is 40 clk cycles.
+  real error_accept_times[$];
+
+  // Headers of an unknown type, one a cycle from lead_cycles ahead of center,
+  // each counted in err_type.
+  task automatic error_burst(real center, int lead_cycles, int count);
+    int accepted;
+
+    error_accept_times.delete();
+    if (center - lead_cycles * period_ns > $realtime)
+      #(center - lead_cycles * period_ns - $realtime);
+    @(posedge clk);
+    #(drive_skew_ns);
+    s_axis_tdata = {508'b0, 4'hF};
+    s_axis_tuser = 1'b1;
+    s_axis_tlast = 1'b1;
+    s_axis_tvalid = 1'b1;
+    accepted = 0;
+    while (accepted < count) begin
+      @(posedge clk);
+      if (s_ready_sample) begin
+        note_accepted(s_axis_tdata, 1'b1, 1'b1);
+        error_accept_times.push_back($realtime);
+        accepted++;
+      end
+    end
+    #(drive_skew_ns);
+    idle_stream();
+  endtask
+
+  task automatic status_read(string situation, output logic [31:0] counters);
+    logic [127:0] captured;
+    int           polls;
+
+    polls = 0;
+    captured = '0;
+    while (!captured[0] && polls < 8) begin
+      shift_dr(33, 128'd1, captured);
+      polls++;
+    end
+    if (!captured[0])
+      fail($sformatf("STATUS ready did not rise (%s)", situation));
+    counters = captured[32:1];
+  endtask
+
+  // The request is raised by the scan right after the IR scan. An error
+  // counted more than COPY_CYCLES after the falling tck edge in its Update-DR
+  // must be missing from the snapshot, one counted before the edge present.
+  // The bench takes an error as counted within COPY_CYCLES of its beat's
+  // acceptance.
+  task automatic status_copy_edge(output logic [31:0] snapshot);
+    logic [127:0] captured;
+    logic [31:0]  base;
+    real          update_fall;
+    int           must;
+    int           may;
+    int           counted;
+
+    select_ir(IR_STATUS);
+    status_read("counters before the burst", base);
+    status_withdraw_checked(0.0);
+
+    shift_dr_to_exit(33, 128'd1, captured);
+    update_fall = $realtime + 1.5 * tck_period_ns;
+    fork
+      tap_update();
+      error_burst(update_fall, 30, 90);
+    join
+    status_read("request during an error burst", snapshot);
+    must = 0;
+    may = 0;
+    foreach (error_accept_times[i]) begin
+      if (error_accept_times[i] < update_fall - COPY_CYCLES * period_ns)
+        must++;
+      if (error_accept_times[i] <= update_fall + COPY_CYCLES * period_ns)
+        may++;
+    end
+    counted = int'(snapshot[7:0]) - int'(base[7:0]);
+    if (snapshot[31:8] != base[31:8] || counted < must || counted > may)
+      fail($sformatf("STATUS snapshot holds %0d of the burst's errors (counters %08h, before %08h); %0d came more than %0d cycles before the falling tck edge in the request's Update-DR and %0d up to %0d cycles after it",
+                     counted, snapshot, base, must, COPY_CYCLES, may, COPY_CYCLES));
+    else
+      $display("NOTE cycle %0d: STATUS snapshot holds %0d of the burst's errors (%0d to %0d allowed)", cycle, counted, must, may);
+  endtask
+
+  task automatic tap_update_timing();
+    real          start_time;
+    real          lead;
+    logic [127:0] captured;
+    logic [31:0]  snapshot;
+    logic [31:0]  counters;
+    bit           done;
+    logic [63:0]  fails;
+
+    tap_acquire();
+    idle_stream();
+
+    // BIST run ended with tck held low in Update-DR, which the ports must not wait for
+    mbist_run_to_done('0, start_time);
+    mbist_lower_checked("tck held low in Update-DR", 400.0);
+    wait_cycles(REOPEN_CYCLES + 8);
+
+    // STATUS copy edge
+    status_copy_edge(snapshot);
+
+    // snapshot held through new errors and rst_n, captured at the first and second
+    // rising tck edges after the reset has acted and later
+    error_burst(0.0, 0, 5);
+    wait_cycles(20);
+    shift_dr(33, 128'd1, captured);
+    if (captured[32:0] != {snapshot, 1'b1})
+      fail($sformatf("STATUS reads ready %0b counters %08h after new errors, expected the held snapshot %08h", captured[0],
+                     captured[32:1], snapshot));
+    for (int step = 0; step < 8; step++) begin
+      lead = (step + 0.37) * (2.0 * tck_period_ns + 6.0 * period_ns) / 8.0;
+      @(posedge tck);
+      fork
+        shift_dr(33, 128'd1, captured);
+        begin
+          #(3.0 * tck_period_ns - lead);
+          rst_n = 1'b0;
+          #(3 * period_ns);
+          rst_n = 1'b1;
+        end
+      join
+      if (captured[32:0] != {snapshot, 1'b1})
+        fail($sformatf("STATUS reads ready %0b counters %08h with rst_n falling %.1f ns before Capture-DR, expected the held snapshot %08h",
+                       captured[0], captured[32:1], lead, snapshot));
+      wait_cycles(REOPEN_CYCLES + 8);
+    end
+    status_withdraw_checked(0.0);
+
+    // a new request after the resets finds the counters cleared
+    status_read("new request after rst_n", counters);
+    if (counters != 0)
+      fail($sformatf("STATUS counters %08h in the first snapshot after rst_n", counters));
+    status_withdraw_checked(0.0);
+
+    // request raised while rst_n is low, answered once it rises
+    idle_stream();
+    rst_n = 1'b0;
+    shift_dr(33, 128'd1, captured);
+    shift_dr(33, 128'd1, captured);
+    if (captured[32:0] != 0)
+      fail($sformatf("STATUS reads ready %0b counters %08h while rst_n is low", captured[0], captured[32:1]));
+    rst_n = 1'b1;
+    status_read("request raised while rst_n was low", counters);
+    if (counters != 0)
+      fail($sformatf("STATUS counters %08h for a request raised while rst_n was low", counters));
+    status_withdraw_checked(0.0);
+    wait_cycles(REOPEN_CYCLES + 8);
+
+    // request raised during a BIST run, answered once the run level falls
+    mbist_scan(1'b1, done, fails);
+    wait_cycles(100);
+    select_ir(IR_STATUS);
+    shift_dr(33, 128'd1, captured);
+    shift_dr(33, 128'd1, captured);
+    if (captured[32:0] != 0)
+      fail($sformatf("STATUS reads ready %0b counters %08h during a BIST run", captured[0], captured[32:1]));
+    mbist_lower_checked("STATUS request held", 0.0);
+    select_ir(IR_STATUS);
+    status_read("request raised during a BIST run", counters);
+    if (counters != 0)
+      fail($sformatf("STATUS counters %08h for a request raised during a BIST run", counters));
+    status_withdraw_checked(0.0);
+    tap_release();
+    wait_cycles(REOPEN_CYCLES + 8);
   endtask
 
   // JTAG TRAFFIC
@@ -1566,6 +1844,8 @@ module rga_tb;
       fail("the case reads no STATUS counters");
     if (test_name == "jtag")
       both_resets_and_readout();
+    if (test_name == "jtag")
+      tap_update_timing();
     if (test_name == "reset_group")
       test_mode_reset();
 
