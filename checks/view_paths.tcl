@@ -2,6 +2,13 @@ source [file dirname [info script]]/../flow/scripts/clock_tree_paths.tcl
 
 set corner $::env(CORNER)
 set model $::env(MODEL)
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+if {$mode ni {func shift}} {
+  error "PATHS unknown mode $mode"
+}
 
 # BLOCK
 # The block as its timing view of the corner, or flat: its netlist with the
@@ -16,7 +23,7 @@ if {$model ne "flat"} {
   read_verilog $::env(SLICE_NETLIST)
 }
 read_verilog $::env(WRAPPER)
-link_design soc_wrapper
+link_design [file rootname [file tail $::env(WRAPPER)]]
 set_cmd_units -time ps -capacitance fF
 if {$model eq "flat"} {
   read_spef -path u_block $::env(TOP_SPEF)
@@ -35,8 +42,17 @@ if {$model eq "flat"} {
   if {[exec grep -m 1 -F "*C_UNIT" $::env(TOP_SPEF)] ne "*C_UNIT 1 PF"} {
     error "PATHS $::env(TOP_SPEF) is not in pF"
   }
-  foreach port {s_axis_tvalid tdi} {
-    set entry [exec grep -m 1 -E "^\\*\[0-9\]+ $port\$" $::env(TOP_SPEF)]
+  set driven {s_axis_tvalid tdi}
+  if {$mode eq "shift"} {
+    set driven scan_en
+    for {set bit 0} {$bit < 28} {incr bit} {
+      lappend driven scan_in\[$bit\]
+    }
+  }
+  foreach port $driven {
+    # The SPEF may escape a bus bit's brackets.
+    set name [string map {\[ {\\?\[} \] {\\?\]}} $port]
+    set entry [exec grep -m 1 -E "^\\*\[0-9\]+ $name\$" $::env(TOP_SPEF)]
     set wire [exec grep -m 1 -F "*D_NET [lindex $entry 0] " $::env(TOP_SPEF)]
     if {[llength $wire] != 3 || ![string is double -strict [lindex $wire 2]]} {
       error "PATHS no wire capacitance of $port in $::env(TOP_SPEF)"
@@ -68,8 +84,10 @@ foreach pin {clk tck} {
   dict set insertion $pin mid [expr {([dict get $insertion $pin min] + [dict get $insertion $pin max]) / 2}]
 }
 
-create_clock -name clk -period 1000 [get_ports clk]
-create_clock -name soc_clk -period 1000 [get_ports soc_clk]
+# Scan shift runs clk at 100 MHz.
+set period [dict get {func 1000 shift 10000} $mode]
+create_clock -name clk -period $period [get_ports clk]
+create_clock -name soc_clk -period $period [get_ports soc_clk]
 create_clock -name tck -period 20000 [get_ports tck]
 create_clock -name soc_tck -period 20000 [get_ports soc_tck]
 if {$model ne "ideal"} {
@@ -87,14 +105,25 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Shift mode holds test_mode at 1 and leaves scan_en free, as the block's SDC
+# does, and the SoC's registers drive scan_en and every scan_in bit.
+if {$mode eq "func"} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set ports {ingress s_axis_tvalid readout m_axis_tvalid jtag_in tdi jtag_out tdo}
+} else {
+  set_case_analysis 1 [get_ports test_mode]
+  set ports {scan_en scan_en}
+  for {set bit 0} {$bit < 28} {incr bit} {
+    lappend ports scan_in scan_in\[$bit\]
+  }
+}
 set_load 10 [all_outputs]
 
 # PATHS
 set channel [open $::env(PATHS_OUT) w]
-puts $channel [format "# %s %s: SoC clock arrival %.1f ps (clk), %.1f ps (tck)" $model $corner \
+puts $channel [format "# %s %s %s: SoC clock arrival %.1f ps (clk), %.1f ps (tck)" $model $mode $corner \
   [dict get $insertion clk mid] [dict get $insertion tck mid]]
-foreach {label pin} {ingress s_axis_tvalid readout m_axis_tvalid jtag_in tdi jtag_out tdo} {
+foreach {label pin} $ports {
   foreach {check side} {setup max hold min} {
     set paths [find_timing_paths -through [get_pins u_block/$pin] -path_delay $side]
     if {[llength $paths] != 1} {

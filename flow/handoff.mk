@@ -114,6 +114,16 @@ handoff-clock-check: $(VIEW_CLOCK_PAIRS)
 	@tclsh checks/view_clock_check.tcl $(VIEW_CLOCK_TOLERANCE) $(VIEW_CLOCK_PAIRS) > $(CLOCK_TREE_DIR)/check.log 2>&1; \
 	  status=$$?; grep -E '^(FAIL|view clock check)' $(CLOCK_TREE_DIR)/check.log; \
 	  test $$status -eq 0 && grep -q '^view clock check: PASS' $(CLOCK_TREE_DIR)/check.log
+	@$(call scan_arcs,$(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_TREE_DIR)/rga_top_$(corner).lib),$(CLOCK_TREE_DIR)/scan_arcs.log)
+
+# SCAN ARCS
+# Every scan_in pin and scan_en of the top's views must carry a setup and a
+# hold check against clk, and every scan_out pin its delay from clk. The SDC
+# false-paths the setup of scan_in outside shift mode, and write_timing_model
+# leaves out the setup check of an input whose setup is false-pathed.
+scan_arcs = tclsh checks/view_scan_arcs.tcl $(1) > $(2) 2>&1; \
+  status=$$?; grep -E '^(FAIL|view scan arcs)' $(2); \
+  test $$status -eq 0 && grep -q '^view scan arcs: PASS' $(2)
 
 # MODE CONSTRAINTS
 # Each mode's SDC as a plain file, written by OpenSTA from the project's SDC
@@ -218,27 +228,75 @@ handoff: handoff-views handoff-clock-check handoff-sdc $(HANDOFF_SPEF) $(HANDOFF
 # (tests/cases/soc_wrapper.v), timed through each corner's hand-off view and
 # through the netlists with their SPEF, for the integration notes, and
 # through the view with ideal clocks. The difference is the view's slack
-# less the flat one.
+# less the flat one. In shift mode the SoC's registers drive scan_en and
+# every scan_in bit (tests/cases/soc_scan_wrapper.v), and a pin without a
+# setup or hold path stops the session.
 VIEW_PATHS_DIR := $(HANDOFF_WORK)/paths
+VIEW_PATHS_WRAPPER_func := tests/cases/soc_wrapper.v
+VIEW_PATHS_WRAPPER_shift := tests/cases/soc_scan_wrapper.v
+
+view_paths = env CORNER=$(1) MODEL=$(2) MODE=$(3) PATHS_OUT=$(5) VIEW_LIB=$(4) WRAPPER=$(VIEW_PATHS_WRAPPER_$(3)) \
+  TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v \
+  TOP_SPEF=$(HANDOFF)/rga_top_$(1).spef SLICE_SPEF=$(HANDOFF)/rga_slice_$(1).spef \
+  LIB_FILES="$(call corner_libs,$(1))" MACRO_LIBS="$(MACRO_LIBS)" \
+  timeout 3600 sta -no_init -exit -threads $(HANDOFF_THREADS) checks/view_paths.tcl > $(5).log 2>&1
 
 define view_path_target
-$(VIEW_PATHS_DIR)/$(2)_$(1).txt: $(CLOCK_TREE_DIR)/rga_top_$(1).lib $(HANDOFF)/rga_top_$(1).spef $(HANDOFF)/rga_slice_$(1).spef \
-    checks/view_paths.tcl tests/cases/soc_wrapper.v
+$(VIEW_PATHS_DIR)/$(2)$(3)_$(1).txt: $(CLOCK_TREE_DIR)/rga_top_$(1).lib $(HANDOFF)/rga_top_$(1).spef $(HANDOFF)/rga_slice_$(1).spef \
+    checks/view_paths.tcl $(VIEW_PATHS_WRAPPER_$(if $(3),shift,func))
 	@mkdir -p $$(@D)
-	env CORNER=$(1) MODEL=$(2) PATHS_OUT=$$@ VIEW_LIB=$(CLOCK_TREE_DIR)/rga_top_$(1).lib WRAPPER=tests/cases/soc_wrapper.v \
-	  TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v SLICE_NETLIST=$(SLICE_SIGNOFF)/layout/final.v \
-	  TOP_SPEF=$(HANDOFF)/rga_top_$(1).spef SLICE_SPEF=$(HANDOFF)/rga_slice_$(1).spef \
-	  LIB_FILES="$(call corner_libs,$(1))" MACRO_LIBS="$(MACRO_LIBS)" \
-	  timeout 3600 sta -no_init -exit -threads $(HANDOFF_THREADS) checks/view_paths.tcl > $$@.log 2>&1 \
-	  || { tail -20 $$@.log; exit 1; }
+	$(call view_paths,$(1),$(2),$(if $(3),shift,func),$(CLOCK_TREE_DIR)/rga_top_$(1).lib,$$@) || { tail -20 $$@.log; exit 1; }
 endef
-$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(eval $(call view_path_target,$(corner),$(model)))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(eval $(call view_path_target,$(corner),$(model),))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat,$(eval $(call view_path_target,$(corner),$(model),_shift))))
 
 .PHONY: view-paths
-view-paths: $(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(VIEW_PATHS_DIR)/$(model)_$(corner).txt))
+view-paths: $(foreach corner,$(HANDOFF_CORNERS),$(foreach model,view flat ideal,$(VIEW_PATHS_DIR)/$(model)_$(corner).txt) \
+    $(foreach model,view flat,$(VIEW_PATHS_DIR)/$(model)_shift_$(corner).txt))
 	@for corner in $(HANDOFF_CORNERS); do \
 	  awk -v corner=$$corner '/^#/ { next } FILENAME ~ /view_/ { view[$$1 " " $$3] = $$4; next } \
 	    FILENAME ~ /ideal_/ { ideal[$$1 " " $$3] = $$4; next } \
 	    { key = $$1 " " $$3; printf "PATHS %s %-8s %-5s view %9.2f flat %9.2f difference %+7.2f ps, ideal %9.2f\n", \
 	      corner, $$1, $$3, view[key], $$4, view[key] - $$4, ideal[key] }' \
 	    $(VIEW_PATHS_DIR)/view_$$corner.txt $(VIEW_PATHS_DIR)/ideal_$$corner.txt $(VIEW_PATHS_DIR)/flat_$$corner.txt; done
+	@for corner in $(HANDOFF_CORNERS); do \
+	  awk -v corner=$$corner '/^#/ { next } FILENAME ~ /view_/ { view[$$2 " " $$3] = $$4; next } \
+	    !(($$2 " " $$3) in view) { printf "PATHS %s shift %s %s missing in the view\n", corner, $$2, $$3; failed = 1; next } \
+	    { difference = view[$$2 " " $$3] - $$4 } \
+	    $$1 == "scan_en" { printf "PATHS %s shift %-11s %-5s view %9.2f flat %9.2f difference %+7.2f ps\n", \
+	      corner, $$2, $$3, view[$$2 " " $$3], $$4, difference; next } \
+	    !($$3 in worst) || $$4 < worst[$$3] { worst[$$3] = $$4; pin[$$3] = $$2; seen[$$3] = view[$$2 " " $$3] } \
+	    !($$3 in widest) || (difference < 0 ? -difference : difference) > (widest[$$3] < 0 ? -widest[$$3] : widest[$$3]) { widest[$$3] = difference } \
+	    { count[$$3]++ } \
+	    END { for (check in worst) printf "PATHS %s shift %-11s %-5s view %9.2f flat %9.2f (worst of %d scan_in pins), difference up to %+7.2f ps\n", \
+	      corner, pin[check], check, seen[check], worst[check], count[check], widest[check]; exit failed }' \
+	    $(VIEW_PATHS_DIR)/view_shift_$$corner.txt $(VIEW_PATHS_DIR)/flat_shift_$$corner.txt || exit 1; done
+
+# SCAN ARCS NEGATIVE TEST
+# The scan arcs check and the shift paths on a view of the top (VIEW_SCAN_LIB,
+# by default the hand-off's SS view) and on a copy without the setup checks
+# of scan_in, as the views were written before the SDC kept them. It passes
+# only when both pass on the view and both fail on the copy.
+VIEW_SCAN_LIB ?= $(CLOCK_TREE_DIR)/rga_top_SS.lib
+VIEW_SCAN_CORNER ?= SS
+VIEW_SCAN_DIR := $(HANDOFF_WORK)/scan_negative
+
+.PHONY: view-scan-in-negative
+view-scan-in-negative:
+	@test -f $(VIEW_SCAN_LIB) || { echo "NEGATIVE FAIL missing $(VIEW_SCAN_LIB)"; exit 1; }
+	@mkdir -p $(VIEW_SCAN_DIR)
+	@$(call scan_arcs,$(VIEW_SCAN_LIB),$(VIEW_SCAN_DIR)/arcs.log)
+	@$(call view_paths,$(VIEW_SCAN_CORNER),view,shift,$(VIEW_SCAN_LIB),$(VIEW_SCAN_DIR)/paths.txt) \
+	  || { tail -20 $(VIEW_SCAN_DIR)/paths.txt.log; exit 1; }
+	@echo "NEGATIVE $(VIEW_SCAN_LIB): $$(grep -c ' setup ' $(VIEW_SCAN_DIR)/paths.txt) setup paths in shift mode"
+	@tclsh checks/view_strip_setup.tcl 'scan_in\[*\]' $(VIEW_SCAN_LIB) $(VIEW_SCAN_DIR)/stripped.lib
+	@if { $(call scan_arcs,$(VIEW_SCAN_DIR)/stripped.lib,$(VIEW_SCAN_DIR)/stripped_arcs.log); }; then \
+	  echo "NEGATIVE FAIL the scan arcs check passed the copy"; exit 1; fi
+	@grep -q '^FAIL .*scan_in\[\*\] clk/setup_rising' $(VIEW_SCAN_DIR)/stripped_arcs.log \
+	  || { echo "NEGATIVE FAIL the scan arcs check failed the copy for another reason"; exit 1; }
+	@if $(call view_paths,$(VIEW_SCAN_CORNER),view,shift,$(VIEW_SCAN_DIR)/stripped.lib,$(VIEW_SCAN_DIR)/stripped_paths.txt); then \
+	  echo "NEGATIVE FAIL the shift paths passed the copy"; exit 1; fi
+	@grep '^Error' $(VIEW_SCAN_DIR)/stripped_paths.txt.log
+	@grep -q 'PATHS no setup path through u_block/scan_in' $(VIEW_SCAN_DIR)/stripped_paths.txt.log \
+	  || { echo "NEGATIVE FAIL the shift paths failed the copy for another reason"; exit 1; }
+	@echo "NEGATIVE PASS both checks failed the copy without the setup checks of scan_in"
