@@ -330,8 +330,14 @@ module rga_ingress #(parameter int SLICES = 6) (
   assign following_first_row = (row_next == 5'd0) && (slice_next != LAST_SLICE);
   assign following_slice = (slice_next == LAST_SLICE) ? 3'd0 : slice_next + 3'd1;
 
+  // A header that cuts a group short can bring a slice's next row 0 two
+  // cycles after its row 31, while the slice's window loader writes that row
+  // for four. The port therefore takes no beat in the two cycles after such a
+  // header is taken.
   always_comb begin
-    if (s_axis_tuser && (s_axis_tdata[3:0] == TYPE_GROUP)) begin
+    if (s_axis_tuser && next_in_group) begin
+      following_ready = 1'b0;
+    end else if (s_axis_tuser && (s_axis_tdata[3:0] == TYPE_GROUP)) begin
       following_ready = credit_free[0];
     end else if (s_axis_tuser || !following_in_group) begin
       following_ready = header_ready;
@@ -343,6 +349,7 @@ module rga_ingress #(parameter int SLICES = 6) (
   assign seed_full_next = seed_full || (seed_start && seed_busy);
 
   assign ready_next = !hold
+                   && !header_cut
                    && !readout_waiting_next
                    && (abort_later == '0)
                    && !seed_full_next
