@@ -78,14 +78,14 @@ module rga_config (
 
   // STATUS SNAPSHOT
   // The counters are copied once per request and held while ready is high,
-  // because the TAP reads them in the tck domain.
+  // because the TAP reads them in the tck domain. Only the request's fall
+  // clears the snapshot, so rst leaves a snapshot that is being read alone, and
+  // a request made during rst is answered once rst ends.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (!status_request) begin
       status_ready <= 1'b0;
       status_counters <= '0;
-    end else if (!status_request) begin
-      status_ready <= 1'b0;
-    end else if (!status_ready) begin
+    end else if (!status_ready && !rst) begin
       status_ready <= 1'b1;
       status_counters <= counter;
     end

@@ -7,12 +7,15 @@ module rga_mbist_seq #(
   input  logic              run_level,
   output logic              mbist_run,
   input  logic [SLICES-1:0] slice_done,
-  output logic              done_level
+  input  logic [SLICES-1:0][7:0] slice_fail,
+  output logic              done_level,
+  output logic [SLICES-1:0][7:0] fail_bits
 );
 
   logic run_synchronized;
   logic run_previous;
   logic run_next;
+  logic done_next;
 
   // RUN LEVEL CROSSING
   rga_sync u_run_sync (
@@ -41,8 +44,22 @@ module rga_mbist_seq #(
     else begin
       run_previous <= run_synchronized;
       mbist_run <= run_next;
-      done_level <= run_next && (&slice_done);
+      done_level <= done_next;
     end
+  end
+
+  // FAIL BITS
+  // The TAP reads the fail bits while its run level and its synchronized copy
+  // of done are both high, which lasts two tck edges past the rst that clears
+  // done and the slices' own results. The bits are therefore taken once, as
+  // done rises, and kept until the run level falls.
+  assign done_next = run_next && (&slice_done);
+
+  always_ff @(posedge clk) begin
+    if (!run_synchronized)
+      fail_bits <= '0;
+    else if (!rst && !done_level && done_next)
+      fail_bits <= slice_fail;
   end
 
 endmodule

@@ -92,7 +92,9 @@ module rga_tap (
       instruction_shift <= {tdi, instruction_shift[3:1]};
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The update registers latch on the falling edge in Update-IR and
+  // Update-DR, as IEEE 1149.1 asks.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n)
       instruction <= INSTRUCTION_IDCODE;
     else if (state == TEST_LOGIC_RESET)
@@ -102,13 +104,20 @@ module rga_tap (
   end
 
   // DATA REGISTERS
-  // The fail bits and the counter snapshot come from clk flops. They are static
-  // while their synchronized qualifying level is high, and are read only then.
+  // The fail bits and the counter snapshot come from clk flops. The clk side
+  // changes them only once the TAP's own level has fallen, and the synchronized
+  // done or ready level counts only while that level is high.
+  logic mbist_valid;
+  logic status_valid;
+
+  assign mbist_valid = mbist_run_level && done_synchronized;
+  assign status_valid = status_request && ready_synchronized;
+
   always_comb begin
     case (instruction)
       INSTRUCTION_IDCODE: data_capture = {33'b0, IDCODE};
-      INSTRUCTION_MBIST:  data_capture = {(mbist_run_level && done_synchronized) ? mbist_fail : 64'b0, done_synchronized};
-      INSTRUCTION_STATUS: data_capture = {32'b0, ready_synchronized ? status_counters : 32'b0, ready_synchronized};
+      INSTRUCTION_MBIST:  data_capture = {mbist_valid ? mbist_fail : 64'b0, mbist_valid};
+      INSTRUCTION_STATUS: data_capture = {32'b0, status_valid ? status_counters : 32'b0, status_valid};
       default:            data_capture = 65'b0;          // BYPASS and unknown codes
     endcase
   end
@@ -132,7 +141,7 @@ module rga_tap (
   end
 
   // RUN LEVEL AND STATUS REQUEST
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       mbist_run_level <= 1'b0;
       status_request <= 1'b0;

@@ -78,6 +78,7 @@ module rga_top #(parameter int SLICES = 6) (
   logic [SLICES-1:0]             window_credit_q;
   logic [SLICES-1:0]             mbist_done_q;
   logic [SLICES-1:0][7:0]        mbist_fail_q;
+  logic [SLICES-1:0][7:0]        mbist_fail_held;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -244,7 +245,7 @@ module rga_top #(parameter int SLICES = 6) (
 
   always_comb begin
     mbist_fail_bits = '0;
-    mbist_fail_bits[8*SLICES-1:0] = mbist_fail_q;
+    mbist_fail_bits[8*SLICES-1:0] = mbist_fail_held;
   end
 
   rga_tap u_tap (
@@ -266,7 +267,9 @@ module rga_top #(parameter int SLICES = 6) (
     .run_level  (mbist_run_level),
     .mbist_run  (mbist_run),
     .slice_done (mbist_done_q),
-    .done_level (mbist_done_level));
+    .slice_fail (mbist_fail_q),
+    .done_level (mbist_done_level),
+    .fail_bits  (mbist_fail_held));
 
   // SLICES
   // Chains 0 to 4*SLICES-1 run through the slices and the last four through

@@ -69,7 +69,7 @@ reason = "in test mode rst_n bypasses the synchronizer as a pattern input, set w
 scheme = "static"
 from = ["mbist_fail_bits[*]_reg", "status_counters[*]_reg"]
 to = ["u_tap.data_shift[*]_reg"]
-reason = "fail bits and the counter snapshot are static while the synchronized done or ready level that the TAP waits for is high"
+reason = "fail bits and the counter snapshot are loaded as done or ready rises and cleared only after the TAP's own run level or request has fallen, and the TAP reads them only while that level and the synchronized done or ready are both high"
 
 [[crossing]]
 scheme = "other"
