@@ -126,9 +126,14 @@ set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
 # Function mode holds scan_en at 0, so no scan flop selects its scan input and
 # scan_out carries no data that is sampled. The slices' chains reach the west
 # edge across half the die, which a 1 ns cycle can't cover, so their setup is
-# timed in shift mode alone. Hold stays checked in both modes.
+# timed in shift mode alone. Hold stays checked in both modes. A timing view
+# keeps the setup of scan_in, since write_timing_model drops the setup arc of
+# an input whose setup is false-pathed and the next level times shift mode
+# from the view.
 if {$mode ne "shift"} {
-  set_false_path -setup -from [get_ports {scan_in[*]}]
+  if {![info exists ::env(TIMING_VIEW)]} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+  }
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
