@@ -97,6 +97,11 @@ Things to know about the views:
 - The top's timing views are written without the SDC's driving cell. The
   slice's views time each data input's setup at 100 ps of input transition and
   limit every data input pin to it.
+- The top's views are written in the flow's mode, in which the SDC keeps the
+  setup of ``scan_in`` and ``scan_en``, so that the SoC can time scan shift from
+  the views. Every ``scan_in`` pin and ``scan_en`` carry a setup and a hold
+  check against ``clk``, and every ``scan_out`` pin its delay from ``clk``.
+  ``make handoff-clock-check`` fails on a top view that lacks one of these arcs.
 - The views are nominal: OpenSTA writes them without the SDC's derates, so the
   derates of the level that reads them apply.
 - The ``clk`` and ``tck`` pins of each view carry ``min_clock_tree_path`` and
@@ -577,6 +582,16 @@ hold at the outputs, by up to 62.1 ps. We read three causes in the SS paths:
   flat).
 
 Setup at the inputs and hold at the outputs must therefore be timed from both
-netlists with their SPEF, or with margins of this size. With ideal clocks (OpenSTA
+netlists with their SPEF, or with margins of this size.
+
+``make view-paths`` also times scan shift at each corner: SoC registers drive
+``scan_en`` and every ``scan_in`` bit (``tests/cases/soc_scan_wrapper.v``), with
+``clk`` at 10,000 ps, ``test_mode`` held at 1 and ``scan_en`` free, through the
+view and through both netlists. It lists ``scan_en`` and the worst ``scan_in``
+pin of each check with the view's difference from flat timing, and it fails when
+a pin of the view has no setup or hold path. These shift paths have not yet been
+timed on a routed database. ``make view-scan-in-negative`` runs the arc check
+and the shift paths on a view (``VIEW_SCAN_LIB``) and on a copy of it without
+the setup checks of ``scan_in``, and passes only when both fail on the copy. With ideal clocks (OpenSTA
 taking the view's clock tree paths off its arcs, the SoC's registers clocked at the
 edge) every slack read 14.9 to 58.8 ps above the view's with propagated clocks.
