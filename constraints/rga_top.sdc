@@ -169,8 +169,8 @@ set_false_path -hold -from $resets
 # snapshot are loaded as done or ready rises and cleared only once the TAP's
 # own run level or request has fallen, and the TAP reads them only while that
 # level and the synchronized done or ready are both high, so they are static
-# whenever they are read. No clock relation holds between tck and clk, so each crossing
-# keeps a one-period wire bound and no hold check.
+# whenever they are read. No clock relation holds between tck and clk, so each
+# crossing keeps a one-period wire bound and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
