@@ -1281,19 +1281,22 @@ module rga_tb;
     bit          done;
     logic [63:0] fails;
 
-    // calibration: when the ports close after the run level rises
+    // calibration: when the ports close after the run level rises, watched
+    // from Exit1-DR on because they may close before Update-DR is left
     mbist_scan_to_exit(1'b1, done, fails);
     start_time = $realtime;
-    tap_update();
-    while (s_ready_sample && $realtime - start_time < 200.0) begin
-      @(negedge clk);
-    end
-    if (s_ready_sample) begin
+    fork
+      tap_update();
+      begin
+        while (s_ready_sample && $realtime - start_time < 200.0) begin
+          @(negedge clk);
+        end
+        close_delay = s_ready_sample ? -1.0 : $realtime - period_ns / 2.0 - start_time;
+      end
+    join
+    if (close_delay < 0.0) begin
       fail("s_axis_tready stayed high after the MBIST run level rose");
       close_delay = 50.0;
-    end
-    else begin
-      close_delay = $realtime - period_ns / 2.0 - start_time;
     end
     $display("NOTE ports close %.3f ns after the run scan leaves Exit1-DR", close_delay);
     wait_cycles(200);
