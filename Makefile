@@ -14,6 +14,7 @@ include flow/rga_slice.mk
 include flow/rga_top.mk
 include checks/checks.mk
 include checks/checks_c.mk
+include checks/interface.mk
 
 RTL := $(sort $(wildcard rtl/*.sv))
 
