@@ -157,9 +157,9 @@ run showed at the commit recorded in the run table.
      - An early abort reaches the slices before the tile's context, so the late
        context is paired with the next window and every later tile is one behind.
      - serious
-     - Contexts carry the group's 2-bit tag and a stale one is discarded; the parser
-       takes a group header only once the seed generator has sent the previous
-       group's contexts.
+     - Contexts carry the group's 2-bit tag and a stale one is discarded. The seed
+       generator queues one group behind the one it is sending, and a further group
+       header waits in the parser's input register (specification, Tile contexts).
      - bench run ``malformed`` (group cut after 2 payload beats)
    * - R19
      - The plan's two offset 50 um bump lattices put a VDD and a VSS bump 35 um apart,

@@ -249,8 +249,8 @@ Resets
      - five ``tck`` cycles with ``tms`` high reset the TAP as well
 
 ``s_axis_tready`` and ``m_axis_tvalid`` go low at a ``clk`` edge after ``rst_n``
-falls and stay low while the logic behind them is in reset. ``s_axis_tready``
-rises again at the earliest 4 cycles after ``rst_n`` rises. A readout cut by
+falls and stay low while the logic behind them is in reset. The interface document
+(Resets) gives the edges at which they close and open again. A readout cut by
 ``rst_n`` or by memory BIST ends without ``m_axis_tlast``, so the sink must drop
 the beats of an open packet when it sees either.
 
@@ -315,8 +315,9 @@ A memory BIST run on all 48 macros:
    banks 0 to 3. Fail bits read 0 until ``done`` is 1, and those of slices 6 and 7
    always read 0.
 #. Shift 65 bits with bit 0 at 0 and pass Update-DR. The macros return to the
-   datapath, which starts from its reset state, and the ports open again within
-   64 ``clk`` cycles. The grid is invalid after a run, so the next frame seeds it
+   datapath, which starts from its reset state, and the ports open again at the
+   edge that the interface document gives (Resets). The grid is invalid after a
+   run, so the next frame seeds it
    whatever its seed flag.
 
 A snapshot of the error counters:

@@ -23,7 +23,7 @@ All ports are synchronous to ``clk`` unless the table says otherwise.
    * - ``clk``
      - in
      - 1
-     - core clock, 1.0 GHz; 100 MHz during scan shift
+     - core clock, up to 1.0 GHz; 100 MHz during scan shift
    * - ``rst_n``
      - in
      - 1
@@ -110,7 +110,8 @@ Ingress stream
 --------------
 
 Every packet starts with a header beat (``s_axis_tuser`` high) and ends with a beat
-that has ``s_axis_tlast`` high. Bits [3:0] of a header give the packet type.
+that has ``s_axis_tlast`` high. Bits [3:0] of a header give the packet type. Bits
+that no field names are ignored in every header.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +169,7 @@ POSE header
      - ``az_scale``: azimuth bins per unit of sine
      - unsigned, LSB 2^-8
 
-Other bits are ignored. The heading is the radar's forward direction in the grid
+The heading is the radar's forward direction in the grid
 frame, (``cos``, ``sin``). A POSE applies to every WINDOW GROUP that follows it and to
 none before it. The specification allows k from 1 to 7. A k of 0 follows the same
 formula and gives G = P for covered cells, without the seed frame's floor value.
@@ -229,10 +230,10 @@ Discarded beats are accepted and counted nowhere.
    * - POSE or READOUT header without ``s_axis_tlast``
      - ``err_tlast``
      - packet discarded, not applied
-   * - WINDOW GROUP whose tile is not the one due
-     - ``err_order``
+   * - WINDOW GROUP header for a tile not due, also with ``s_axis_tlast``
+     - ``err_order`` alone
      - packet discarded; no slice sees it
-   * - WINDOW GROUP header with ``s_axis_tlast``
+   * - WINDOW GROUP header for the tile due, with ``s_axis_tlast``
      - ``err_tlast``
      - group cut short after 0 payload beats
    * - payload beat with ``s_axis_tlast`` before the last
@@ -259,23 +260,83 @@ normally. Each counter is 8 bits wide and saturates at 255. Reset clears it.
 Throughput and back-pressure
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``s_axis_tready`` is low in these cases, and high otherwise:
+The ready register decides a beat ahead, from the beat in the parser's input
+register and the beat on the port. ``s_axis_tready`` is low in these cases, and high
+otherwise:
 
-- the next beat is row 0 of a slice's window and that slice has no free window half;
-- the next beat is a WINDOW GROUP header and the tile-seed generator has not finished
-  sending the previous group's contexts;
-- a POSE has come in while the tile-seed generator is still sending the contexts of
-  earlier groups, which can happen right behind a group cut short; the parser holds
-  it until those contexts have gone out, since they are computed from the POSE they
-  belong to;
-- a READOUT has been accepted while another readout is running; the parser then
-  holds until the running readout has sent its last beat, and starts the new one
-  after it, so both are delivered complete and in order;
-- a READOUT has been accepted while the tile-seed generator is still sending the
-  contexts of earlier groups, or it cut a group short; the parser holds until those
-  contexts and the group's abort have gone out, so the slices see the abort before
-  ``read_start``;
-- reset, and memory BIST owning the macros.
+- Row 0 of a slice's window waits until that slice has a free window half.
+- The beat after a WINDOW GROUP header is taken to be row 0 of slice 0, so it waits
+  for a free half of slice 0 whatever it is. A header that is discarded for its tile
+  or has ``s_axis_tlast`` therefore still costs a cycle when slice 0 has no free half.
+- The beat after any other header, and the beat after a group's last payload beat,
+  wait until the tile-seed generator is idle.
+- The generator sends one group's contexts and keeps one more group queued. A
+  WINDOW GROUP header that finds both taken waits in the input register.
+- After a header that cuts a group short, the port takes no beat at the next two
+  edges.
+- The parser holds a packet in its input register in these cases: a READOUT while
+  a readout is running, a READOUT while the generator still sends the contexts of
+  earlier groups, the beat after a group cut short by ``s_axis_tlast`` while the
+  group's aborts go out, and a POSE while the generator is busy. The slices thus see an abort before ``read_start``,
+  and every context is computed from the POSE it belongs to. Where
+  ``s_axis_tready`` was high when the hold began, it falls a cycle later, so one
+  beat behind the held packet is taken and waits unprocessed in the input register
+  until the hold ends.
+- Reset, and memory BIST owning the macros (see `Resets`_).
+
+The table gives, for each case, the edge at which the waiting beat is taken once
+its condition has ended. Edges are rising ``clk`` edges counted from the named
+event, with the DSP offering every beat as early as it can. ``make
+interface-figures`` measured them on the RTL at SLICES = 6 (at SLICES = 8 where
+given), with the case named.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - input
+     - measured
+   * - WINDOW GROUP header discarded for its tile
+     - stalled readout with tiles 0 and 1 complete in every slice, then a header
+       for tile 9 with ``s_axis_tlast`` where tile 2 is due, then a header of
+       type 7 (``window_half``)
+     - the next beat is taken at the second edge after the header
+   * - no free window half in slice 0
+     - as above, then tile 2's header and a POSE; the sink resumes after 1,000
+       cycles (``window_half``)
+     - the POSE is taken at the second edge after slice 0 raises
+       ``window_credit``, 435 edges after the sink resumed
+   * - generator busy
+     - a WINDOW GROUP header with ``s_axis_tlast``, a READOUT, a POSE
+       (``generator``)
+     - the READOUT at the next edge, the POSE at the 45th edge after the group
+       header (57th at SLICES = 8), the second after the last slice takes the
+       group's last context word
+   * - generator queue full
+     - three WINDOW GROUP headers for the tiles due, each with ``s_axis_tlast``,
+       then a POSE (``generator``)
+     - the headers at consecutive edges, the POSE at the 124th edge after the
+       third header (160th at SLICES = 8)
+   * - group cut by ``s_axis_tlast``
+     - a group cut after 100 payload beats, then a POSE and a READOUT (``cut``)
+     - the POSE at the next edge, the READOUT at the fourth edge after the last
+       payload beat, which is also when the aborts reach the slices
+   * - group cut by ``s_axis_tlast`` while its contexts go out
+     - a group cut after 10 payload beats, then a POSE, or a READOUT (``cut``)
+     - the POSE or READOUT at the next edge, then held until the generator is
+       idle. The beat behind the POSE is taken at the first edge after the last
+       slice takes the group's last context word, the 33rd after the POSE.
+   * - group cut by a header
+     - a group cut after 100 or 187 payload beats by a POSE, by a header of type
+       7 or by a header for a tile not due, then another beat (``cut``)
+     - the next beat at the third edge after the cutting header
+   * - READOUT while a readout runs
+     - a READOUT stalled at the sink, then two READOUTs and a POSE
+       (``readout_hold``)
+     - both READOUTs at consecutive edges; each held READOUT's ``read_start``
+       reaches the slices at the third edge after the running readout's last
+       beat, and the POSE is taken at the third edge after the second readout's
+       last beat; all three readouts are complete and in order
 
 With the stream never idle and the readout sink always ready, a frame takes the
 longer of the stream's 1 + 32 * (1 + 32 * SLICES) beats and the slices' 32 tiles of
@@ -293,8 +354,11 @@ and half ``h = j % 2``. Lane i (bits [16i + 15 : 16i]) is the cell in tile colum
 ``cx = 8h + i``. ``m_axis_tlast`` is high on the last beat only. The cell's grid column
 is ``16 * (t % 16) + cx`` and its grid row is ``32 * s + 16 * (t / 16) + cy``.
 
-A tile that holds no valid data reads as 0 (see `Grid state`_). With
-``m_axis_tready`` high, the stream runs at one beat a cycle. A beat of a tile whose
+A tile that holds no valid data reads as 0 (see `Grid state`_). When nothing holds
+it, the first beat comes 10 cycles after the READOUT is taken. With
+``m_axis_tready`` high it is transferred at the tenth ``clk`` edge after the one that
+takes the READOUT (``make interface-figures``, case ``readout``, at SLICES = 6 and
+8), and the stream then runs at one beat a cycle. A beat of a tile whose
 update from a group before the READOUT is still running waits for that update
 (see `Where requests meet`_), and comes at most 6 cycles after the update's last
 grid write: the bank read in the next cycle, the slice's pin register, the return
@@ -426,7 +490,8 @@ Resets
      - 3 ``clk`` periods
      - parser, configuration, counters, contexts, windows, readout, BIST sequencer
        and its done level, every slice, tile valid bits
-     - TAP state, grid and window macro contents
+     - TAP state, grid and window macro contents, the STATUS snapshot and the BIST
+       fail bits (see `Test access port`_)
    * - ``trst_n``
      - 20 ns
      - TAP controller, instruction (IDCODE), MBIST run level, status request
@@ -434,17 +499,28 @@ Resets
 
 ``rst_n`` is synchronized into ``clk`` on both edges. Its assertion first drives
 ``s_axis_tready`` and ``m_axis_tvalid`` low at a ``clk`` edge, and the logic behind them
-is reset one cycle later, so both ports change only on clock edges. A beat accepted
-in the cycles between the fall of ``rst_n`` and that edge is taken normally and then
-lost with the rest of the block's state. ``s_axis_tready`` rises again at the earliest
-4 cycles after ``rst_n`` rises, once every slice is out of reset. After ``rst_n`` the
-parser discards beats until a header, and no tile is due until a POSE.
+is reset one cycle later, so both ports change only on clock edges.
+``s_axis_tready`` and ``m_axis_tvalid`` are low at every rising ``clk`` edge from the
+fourth or fifth after ``rst_n`` falls. A beat accepted before that edge is taken
+normally and then lost with the rest of the block's state. After ``rst_n`` rises,
+``s_axis_tready`` is low at the first four rising edges and, when no other case
+holds it, high from the fifth or sixth. The later edge of each pair applies when the
+synchronizer's first flop resolves late. ``make interface-figures`` measured the
+earlier one (case ``reset``, ``rst_n`` low for 3 and 10 periods at three phases). After
+``rst_n`` the parser discards beats until a header, and no tile is due until a POSE.
 
 ``trst_n`` alone lowers the MBIST run level. If a run was going on, the ``clk`` side
 aborts it and gives the macros back to the datapath, whose state is reset as after
-any BIST run. ``rst_n`` alone during a run aborts it; the run level stays high in the
-TAP, and because the sequencer's edge reference resets to 1, no new run starts until
-the level has been low and rises again.
+any BIST run. The ports open again at the sixth or seventh ``clk`` edge after the run
+level falls, whether Update-DR, Test-Logic-Reset or ``trst_n`` lowers it (case
+``bist``: the sixth, in a finished and in a running BIST). ``rst_n`` alone during a
+run aborts it; the run level stays high in the TAP, and because the sequencer's edge
+reference resets to 1, no new run starts until the level has been low and rises
+again. A run level that rises between one ``clk`` cycle before ``rst_n`` rises and
+two cycles after it may or may not start a run, since each of the two synchronizers
+may take a cycle more. In simulation (case ``run_after_reset``) a run starts when
+the run level rises after the first ``clk`` edge that follows the rise of ``rst_n``,
+and none starts when it rises before that edge.
 
 Test access port
 ----------------
@@ -472,16 +548,18 @@ IEEE 1149.1, with a 4-bit instruction register that captures ``0001``.
 
 The TAP controller enters Test-Logic-Reset on ``trst_n`` or after five ``tck`` cycles
 with ``tms`` high, and that state clears the MBIST run level and the STATUS request
-as ``trst_n`` does. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside the
-Shift-IR and Shift-DR states.
+as ``trst_n`` does. Update-IR and Update-DR take effect on the falling edge of
+``tck``. ``tdo`` changes on the falling edge of ``tck`` and is 0 outside the Shift-IR
+and Shift-DR states.
 
 The IDCODE gives version 1 and part number 0xB0B1. Its manufacturer field is 0 and
 is set at chip integration.
 
 MBIST data register. Capture-DR loads bit 0 with ``done`` and bits [64:1] with the
-fail bits, which read as 0 unless the run level and ``done`` are both high. Update-DR
-sets the run level to bit 0. Fail bit ``8 s + b`` belongs to slice s, where b is 0 to 3
-for window banks 0 to 3 and 4 to 7 for grid banks 0 to 3. At SLICES = 6 the fail bits
+fail bits, which read as 0 unless the run level and ``done`` are both high. ``done`` is
+0 while the run level is low. Update-DR sets the run level to bit 0. Fail bit
+``8 s + b`` belongs to slice s, where b is 0 to 3 for window banks 0 to 3 and 4 to 7
+for grid banks 0 to 3. At SLICES = 6 the fail bits
 of slices 6 and 7 (bits [64:49] of the register) always read as 0.
 
 A run starts when the run level rises. The ``clk`` side then lowers
@@ -493,12 +571,29 @@ is written to 0.
 The datapath then starts from its reset state: a BIST run clears everything in the
 ``clk`` domain that ``rst_n`` clears, except the BIST sequencer itself.
 
+``rst_n`` clears ``done`` (see `Resets`_), but the fail bits that the TAP reads are
+taken as ``done`` rises and kept until the run level falls. A capture at either of the
+two ``tck`` rising edges after the ``clk`` edge that clears ``done`` therefore reads
+``done`` 1 with the run's own fail bits, and a later capture reads ``done`` 0 with
+zeros. In case ``bist_reset`` (``tck`` at 20 ns, a stuck bit in one grid bank),
+``rst_n`` falling 41 ns or less before the capture edge gave the first and 45 ns or
+more the second.
+
 STATUS data register. Update-DR with bit 0 high asks for a snapshot of the error
 counters, and with bit 0 low withdraws the request. The ``clk`` side copies the
-counters when it sees the request and then raises ``ready``. Capture-DR loads bit 0
-with ``ready`` and bits [32:1] with ``{err_order, err_header, err_tlast, err_type}``
-while ``ready`` is high, and with 0 otherwise. A new snapshot needs the request to be
-withdrawn and made again.
+counters within 4 ``clk`` cycles of the Update-DR that raises the request, and raises
+``ready`` with the copy (case ``status``: at the third ``clk`` edge after the falling
+``tck`` edge in Update-DR). Capture-DR loads bit 0 with ``ready`` and bits [32:1] with
+``{err_order, err_header, err_tlast, err_type}`` while ``ready`` is high, and with 0
+otherwise. ``ready`` reads 0 while the request is low. A new snapshot needs the
+request to be withdrawn and made again.
+
+Only the request's fall clears the snapshot and ``ready``. A request held across
+``rst_n`` or a BIST run keeps its old snapshot, with ``ready`` 1, until it is
+withdrawn. A request made while ``rst_n`` or a BIST run holds the datapath in reset
+is answered when that reset ends, with the counters as the reset left them (case
+``status``: the copy at the fourth ``clk`` edge after ``rst_n`` rises and at the fifth
+after the run level falls).
 
 Configuration registers
 -----------------------
@@ -547,8 +642,9 @@ Where requests meet
    * - READOUT after group g, update of a tile from a later group
      - the update waits until the readout has read that tile
    * - READOUT while a readout is running
-     - the parser holds the new READOUT and the packets behind it until the running
-       readout has sent its last beat; then the new readout starts
+     - the parser takes the new READOUT and one beat behind it, and holds them until
+       the running readout has sent its last beat; then the new readout starts (see
+       `Throughput and back-pressure`_)
    * - POSE while tiles of the previous frame are in the slices
      - those tiles finish with the context they were sent with; the POSE applies
        from the next WINDOW GROUP on
@@ -557,8 +653,11 @@ Where requests meet
    * - readout and update on one grid bank in one cycle
      - the update wins; the readout takes the next free cycle
    * - MBIST run level rises during traffic
-     - ports close at the next edge, the datapath is reset a cycle later; a running
-       readout ends without ``m_axis_tlast``
+     - ports close within six ``clk`` cycles of the Update-DR that raises the run
+       level. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the fifth or sixth
+       ``clk`` edge after the falling ``tck`` edge in Update-DR (the fifth in case
+       ``bist``). The datapath is reset a cycle later, and a running readout ends
+       without ``m_axis_tlast``.
    * - ``rst_n`` during traffic
      - as in `Resets`_; the DSP resumes its stream, and the parser discards until the
        next header

@@ -200,9 +200,15 @@ For each accepted WINDOW GROUP the tile-seed generator sends every slice 6 words
      - [4:0], [10:8], [12], [17:16]
      - tile, ``k``, ``seed``, tag
 
-The generator finishes all 48 words within 64 cycles of the header, and the parser
-takes the next WINDOW GROUP header only once it has. A window therefore never
-completes before its context has arrived. A context whose tag is not that of the
+The generator sends a group's 6 * SLICES words in consecutive cycles, and the last
+slice takes the last word at the 43rd ``clk`` edge after the header is taken (55th at
+SLICES = 8). It keeps one more group queued behind the one it is sending, and a
+WINDOW GROUP header that finds both taken waits in the parser's input register
+(interface document, Throughput and back-pressure). The last context of a group
+therefore arrives at most 123 edges after its header (159 at SLICES = 8), measured
+by ``make interface-figures`` (case ``generator``) for the third of three headers
+with ``s_axis_tlast``. A window needs 32 * SLICES payload beats and the 8-cycle beat
+path, so it never completes before its context has arrived. A context whose tag is not that of the
 window being loaded belongs to a window that was aborted, and the slice discards it.
 A slice holds three contexts: the one for the window being loaded and two for
 complete windows.

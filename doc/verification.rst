@@ -15,7 +15,8 @@ Bench runs
 ``signoff`` runs the testbench once for each of these, at both levels. Every run
 compares each readout beat with the model and checks the ports as it goes:
 ``s_axis_tready`` and ``m_axis_tvalid`` change only at ``clk`` rising edges, both are
-low from the fourth cycle after ``rst_n`` falls and for three cycles after it rises,
+low at every rising edge from the fifth after ``rst_n`` falls and at the first four
+after it rises (interface document, Resets),
 a beat stalled by ``m_axis_tready`` holds its data and ``m_axis_tlast``, and
 ``m_axis_tlast`` comes on the last beat of a readout only. A watchdog fails a run
 that makes no progress for 50,000 cycles.
@@ -367,6 +368,14 @@ exits non-zero on a failure, on a missing file and on an input it cannot read.
      - SLVT share of each level and of the whole (32%), slice utilization (54%
        within 8 points), widest top channel (12 um)
      - lowered limits
+   * - ``interface-figures``
+     - plays each case of ``tests/cases/interface`` into the RTL with a Verilator
+       testbench of its own (``checks/interface_tb.sv``), at SLICES = 6 and for
+       two cases also at 8, and compares the edge counts and TAP captures that it
+       prints with the case's expected file. These are the figures of the
+       interface document (Throughput and back-pressure, Readout stream, Resets,
+       Test access port) and of the specification (Tile contexts)
+     - one expected figure changed by one, a case file without its last line
 
 The failing inputs of ``ir-drop`` were made by command and are not kept. A copy of
 the slice's run folder linked every file but ``ir/VDD.voltage.csv``, a copy whose
