@@ -499,6 +499,48 @@ readout-rule-negative: $(CHECKS_OUT)/cells.v
 	done; \
 	exit $$status
 
+# Header cuts at SLICES = 6 and 8 (outside CI). One case for each kind of
+# header that cuts a group straight after row 31 of its first one or two
+# slices, written by make_cases.py into the build folder. The bench is built
+# from a copy with its SLICES and the dut's parameter set, and runs from that
+# folder so that it finds the cases. Every run must pass.
+CUT_OUT ?= build/header_cuts
+
+.PHONY: header-cuts header-cuts-6 header-cuts-8
+header-cuts: header-cuts-6 header-cuts-8
+
+header-cuts-6 header-cuts-8: header-cuts-%: $(CHECKS_OUT)/cells.v
+	rm -rf $(CUT_OUT)/$*
+	mkdir -p $(CUT_OUT)/$*/tb
+	sed -e 's/^  localparam int SLICES = 6;$$/  localparam int SLICES = $*;/' \
+	  -e 's/^  rga_top dut ($$/  rga_top #(.SLICES($*)) dut (/' tb/rga_tb.sv > $(CUT_OUT)/$*/tb/rga_tb.sv
+	grep -qx '  localparam int SLICES = $*;' $(CUT_OUT)/$*/tb/rga_tb.sv
+	grep -qx '  rga_top #(.SLICES($*)) dut (' $(CUT_OUT)/$*/tb/rga_tb.sv
+	$(PYTHON) model/make_cases.py --slices $* --header-cuts $(CUT_OUT)/$*/tests/cases > $(CUT_OUT)/$*/cases.log
+	sed -n '/^module ICGx1_ASAP7_75t_R /,/^endmodule/p' $(CHECKS_OUT)/cells.v > $(CUT_OUT)/$*/icg.v
+	verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL --cc --main --exe --prefix Vbench --top-module rga_tb -o bench \
+	  --x-initial unique --x-assign unique --Mdir $(CUT_OUT)/$*/obj -Itb/macros $(CUT_OUT)/$*/icg.v $(TOP_RTL) \
+	  $(filter-out tb/rga_tb.sv,$(BENCH_FILES)) $(CUT_OUT)/$*/tb/rga_tb.sv > $(CUT_OUT)/$*/verilator.log 2>&1 \
+	  || { tail -20 $(CUT_OUT)/$*/verilator.log; exit 1; }
+	$(MAKE) -s -C $(CUT_OUT)/$*/obj -f Vbench.mk -j 3 OPT_FAST=-O1 OPT_GLOBAL=-O1 > $(CUT_OUT)/$*/build.log 2>&1 \
+	  || { tail -20 $(CUT_OUT)/$*/build.log; exit 1; }
+	@cd $(CUT_OUT)/$* && passed=0; failed=0; \
+	for command in tests/cases/*.cmd; do \
+	  test=$$(basename $$command .cmd); \
+	  timeout 600 obj/bench +verilator+seed+1 +test=$$test +period_ns=1 > $$test.log 2>&1; \
+	  if test "$$(grep -v '^- ' $$test.log | tail -n 1)" = "BENCH PASS" && ! grep -qE '^(BENCH FAIL|%Error)' $$test.log; then \
+	    echo "HEADER CUT SLICES=$* $$test: PASS, $$(grep -c 'readout [0-9]* complete' $$test.log) readouts"; \
+	    passed=$$((passed + 1)); \
+	  else \
+	    echo "HEADER CUT SLICES=$* $$test: FAIL, $$(grep -c '^ERROR' $$test.log) errors"; \
+	    grep -m 3 '^ERROR' $$test.log | cut -c 1-300; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "header-cuts-$*: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0 && test $$passed -eq $$(wc -l < cases.log)
+
 function-slice:
 	signoff run signoff/rga_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_slice
 

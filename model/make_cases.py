@@ -1,3 +1,4 @@
+import argparse
 import math
 import sys
 import time
@@ -81,12 +82,31 @@ def window_origins(pose, tile, slices):
     return r0, a0
 
 
+def edge_origins(pose, tile, slices, far):
+    """Origins that put the tile's farthest cells on row 30 and sample 30, or its nearest on row 0 and sample 0."""
+    r0 = []
+    a0 = []
+    for slice_index in range(slices):
+        x_r, y_r = tile_cells(pose, slice_index, tile)
+        polar = polar_vector(x_r, y_r, pose.range_scale, pose.az_scale, 0, 0)
+        ranges = polar["range_raw"][polar["solved"]]
+        azimuths = polar["azimuth_raw"][polar["solved"]]
+        if far:
+            r0.append((int(ranges.max()) >> 8) - 30)
+            a0.append((int(azimuths.max()) >> 8) - 30)
+        else:
+            r0.append(int(ranges.min()) >> 8)
+            a0.append(int(azimuths.min()) >> 8)
+    return r0, a0
+
+
 # CASE BUILDER
 
 class Case:
-    def __init__(self, name, slices=DEFAULT_SLICES):
+    def __init__(self, name, slices=DEFAULT_SLICES, directory=CASE_DIRECTORY):
         self.name = name
         self.slices = slices
+        self.directory = Path(directory)
         self.group_beats = 32 * slices
         self.model = RgaModel(slices)
         self.lines = []
@@ -161,10 +181,10 @@ class Case:
         self.emit(OP_END)
 
     def write(self):
-        CASE_DIRECTORY.mkdir(parents=True, exist_ok=True)
+        self.directory.mkdir(parents=True, exist_ok=True)
         beats = self.model.expected_beats()
-        (CASE_DIRECTORY / f"{self.name}.cmd").write_text("\n".join([GENERATED] + self.lines) + "\n")
-        (CASE_DIRECTORY / f"{self.name}.exp").write_text("\n".join([GENERATED] + beats) + "\n")
+        (self.directory / f"{self.name}.cmd").write_text("\n".join([GENERATED] + self.lines) + "\n")
+        (self.directory / f"{self.name}.exp").write_text("\n".join([GENERATED] + beats) + "\n")
         return len(beats)
 
 
@@ -182,6 +202,10 @@ DISTANT = make_pose(0, 4, 40.0, -450.0, 88.0, 1.5, 300.0)
 
 # Radar 2 m south of slice 2, whose cells 4 to 8 m ahead (s from 2^20 to 2^22) fall inside
 NEAR = make_pose(1, 3, 64.1, 30.2, 90.0, 2.0, 14.0)
+
+# AHEAD with coarse scales, so that a tile spans about six range bins and five
+# azimuth bins and fits in a corner of its window
+COARSE = make_pose(0, 3, 64.0, -80.0, 90.0, 0.5, 50.0)
 
 
 def with_flags(pose, seed, k):
@@ -344,10 +368,78 @@ def case_malformed():
     for _ in range(260):
         case.header(0xF, tlast=True)
     case.status()
+
+    for index, (kind, extra) in enumerate(HEADER_CUTS):
+        header_cut(case, kind, extra, 0xF000 + 16 * index)
+    case.status()
     case.end()
     counters = case.model.counters
     note = "counters " + ", ".join(f"{name} {value}" for name, value in counters.items())
     return case, note
+
+
+# HEADER CUTS
+# Every kind of header that can cut a group, each straight after row 31 of
+# the first one or two slices, with the next group straight behind it
+CUT_KINDS = ("due", "due_tlast", "not_due", "pose", "readout", "unknown")
+HEADER_CUTS = tuple((kind, extra) for extra in (1, 2) for kind in CUT_KINDS)
+
+
+def header_cut(case, kind, extra, seed):
+    # Group 1 is cut after 31 * SLICES + extra payload beats, so slices below
+    # extra have their row 31 one or two cycles before the cutting header and
+    # their next row 0 follows within a few cycles. Those windows must be
+    # gathered with their own rows and contexts, and the other slices abort.
+    # The far origins put the cut window's farthest cells on row 31 and
+    # samples 24 to 31, the near ones the next window's nearest cells on row
+    # 0. The rest of the frame and a second READOUT show that no window credit
+    # was lost.
+    slices = case.slices
+    case.drain()
+    case.pose_packet(with_flags(AHEAD, 1, 2))
+    for tile in range(4):
+        case.group(tile, mode=0, seed=seed)
+    case.pose_packet(COARSE)
+    case.group(0, mode=0, seed=seed + 1)
+    case.idle(1200)
+
+    aborted = case.model.stats["aborted"]
+    far = edge_origins(case.pose, 1, slices, far=True)
+    case.group(1, mode=0, seed=seed + 2, beats=31 * slices + extra, tlast=False, origins=far)
+    next_tile = 2
+    if kind == "due_tlast":
+        case.group(2, mode=0, seed=seed + 3, beats=0, header_tlast=True)
+        next_tile = 3
+    elif kind == "not_due":
+        case.header(group_header(9, *window_origins(case.pose, 9, slices)), tlast=False)
+    elif kind == "pose":
+        case.pose_packet(with_flags(COARSE, 0, 1))
+        next_tile = 0
+    elif kind == "readout":
+        case.readout()
+    elif kind == "unknown":
+        case.header(0x5)
+    near = edge_origins(case.pose, next_tile, slices, far=False)
+    case.group(next_tile, mode=0, seed=seed + 4, origins=near)
+    expected_aborts = slices - extra + (slices if kind == "due_tlast" else 0)
+    if case.model.stats["aborted"] - aborted != expected_aborts:
+        raise AssertionError(f"header cut {kind} {extra}: model aborted {case.model.stats['aborted'] - aborted} windows")
+
+    case.readout()
+    for tile in range(next_tile + 1, TILES):
+        case.group(tile, mode=0, seed=seed + 5)
+    case.readout()
+
+
+def header_cut_cases(slices, directory):
+    cases = []
+    for kind, extra in HEADER_CUTS:
+        case = Case(f"header_cut_{kind}_{extra}", slices, directory)
+        case.idle(8)
+        header_cut(case, kind, extra, 0xF000)
+        case.end()
+        cases.append(case)
+    return cases
 
 
 def case_reset_group():
@@ -688,6 +780,20 @@ CASES = (
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--header-cuts", metavar="DIRECTORY",
+                        help="write one case a header cut into DIRECTORY instead of the bench's cases")
+    parser.add_argument("--slices", type=int, default=DEFAULT_SLICES)
+    arguments = parser.parse_args()
+
+    if arguments.header_cuts:
+        for case in header_cut_cases(arguments.slices, arguments.header_cuts):
+            beats = case.write()
+            print(f"{case.name:<24} SLICES={arguments.slices} {len(case.lines):>6} commands {beats:>7} readout beats")
+        return
+    if arguments.slices != DEFAULT_SLICES:
+        parser.error("the bench's cases are written for the default SLICES only")
+
     total_cycles = 0
     print(f"{'case':<14} {'commands':>8} {'readout beats':>13} {'cycles (est.)':>13} {'model s':>8}")
     for make_case in CASES:
