@@ -126,9 +126,14 @@ set_output_delay {*}$clk_edge -min 0 [get_ports {scan_out[*]}]
 # Function mode holds scan_en at 0, so no scan flop selects its scan input and
 # scan_out carries no data that is sampled. The slices' chains reach the west
 # edge across half the die, which a 1 ns cycle can't cover, so their setup is
-# timed in shift mode alone. Hold stays checked in both modes.
+# timed in shift mode alone. Hold stays checked in both modes. A timing view
+# keeps the setup of scan_in, since write_timing_model drops the setup arc of
+# an input whose setup is false-pathed and the next level times shift mode
+# from the view.
 if {$mode ne "shift"} {
-  set_false_path -setup -from [get_ports {scan_in[*]}]
+  if {![info exists ::env(TIMING_VIEW)]} {
+    set_false_path -setup -from [get_ports {scan_in[*]}]
+  }
   set_false_path -setup -to [get_ports {scan_out[*]}]
 }
 
@@ -161,9 +166,11 @@ set_false_path -hold -from $resets
 # TAP CROSSINGS
 # The MBIST run level and the STATUS request pass two-flop synchronizers into
 # clk, and done and ready pass them into tck. The fail bits and the counter
-# snapshot are static while their qualifying level is high. No clock relation
-# holds between tck and clk, so each crossing keeps a one-period wire bound
-# and no hold check.
+# snapshot are loaded as done or ready rises and cleared only once the TAP's
+# own run level or request has fallen, and the TAP reads them only while that
+# level and the synchronized done or ready are both high, so they are static
+# whenever they are read. No clock relation holds between tck and clk, so each
+# crossing keeps a one-period wire bound and no hold check.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
