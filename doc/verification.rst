@@ -43,7 +43,9 @@ that makes no progress for 50,000 cycles.
    * - ``malformed``
      - stray, misordered and unknown packets, early, late and missing
        ``s_axis_tlast``, headers where payload is due, with the error counters read
-       through STATUS three times (``err_type`` saturated in the last)
+       through STATUS three times (``err_type`` saturated in the last), then every
+       kind of header cutting a group right after row 31 (see below) and a fourth
+       STATUS read
    * - ``backpressure``
      - every other complete readout sees ``m_axis_tready`` random, changing every
        2,048 beats between even odds, bursts of 1 to 64 cycles and 15% high; the
@@ -164,6 +166,80 @@ for mutants of the slice's tile state.
        31; a window of tile 31 held behind readout 49 and two windows of tile 16
        behind it, the first still being written when READOUT 50 comes, so readout
        50 must wait for both updates
+
+Header cuts
+~~~~~~~~~~~
+
+A header where payload is due cuts the group short, and a slice whose window
+already has its row 31 must still gather that window (interface document,
+Malformed packets). The hazard is the slice's next row 0, which can follow its
+row 31 within two or three cycles while the slice's window loader still writes
+that row for four. ``malformed`` ends with twelve scenarios for it, each of them
+in two frames of its own:
+
+- a seed frame of tiles 0 to 3, then a plain frame whose group 0 is complete,
+  and 1,200 idle cycles;
+- group 1 cut after 31 * SLICES + 1 or + 2 payload beats, so slice 0, or slices
+  0 and 1, take row 31 one or two cycles before the cutting header;
+- the cutting header, which is one of: the header of group 2 (the tile due), the
+  same header with ``s_axis_tlast``, a group header for tile 9, a POSE, a READOUT
+  and a header of type 5;
+- the next group straight behind it (group 3 after group 2 with ``s_axis_tlast``,
+  group 0 after the POSE, group 2 otherwise);
+- a READOUT, the rest of the frame and a second READOUT.
+
+The plain frame uses a coarse pose (0.5 range bins a metre, 50 azimuth bins a
+unit of sine), so a tile spans about six range bins and five azimuth bins. The
+cut window's origins put the tile's farthest cells on row 30 and sample 30, so
+that 23 cells of slice 0 and 21 of slice 1 interpolate in samples 24 to 31 of row
+31.
+The next window's origins put its nearest cells on row 0. The model's update
+keeps slices 0 (and 1) of group 1 and aborts the others, and the generator
+checks the number of aborts. A lost window credit holds ``s_axis_tready`` low
+for good, and the watchdog then fails the run.
+
+``make header-cuts`` runs the same twelve scenarios as cases of their own at
+SLICES = 6 and 8 (``header-cuts-6`` and ``header-cuts-8``). ``make_cases.py
+--header-cuts DIRECTORY --slices N`` writes them into ``build/header_cuts/N``,
+where a copy of the testbench with its SLICES and the dut's parameter set to N is
+built with Verilator, as ``readout-rule-negative`` builds it. The target fails
+when any run fails. Both sizes gave the same passes and failures on each RTL,
+and the cell counts below are from SLICES = 6:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - scenario
+     - RTL at 0b38654
+     - RTL with the ingress fix (ad18771)
+   * - group 2's header after + 1
+     - every cell of slice 0 in tiles 1 and 2 wrong in readout 0 (64 beats), then
+       ``s_axis_tready`` low for good (watchdog)
+     - pass
+   * - group 2's header after + 2
+     - 68 cells of slices 0 and 1 in tiles 1 and 2 wrong in each readout (16
+       beats)
+     - pass
+   * - tile 9, POSE or type 5 after + 1
+     - 24 or 25 cells of slice 0 wrong in each readout (6 beats): the 23 cells of
+       tile 1 that interpolate in samples 24 to 31 of row 31, and one or two
+       cells of the next group's tile
+     - pass
+   * - the other seven
+     - pass
+     - pass
+
+The cell counts come from a run of the failing cases with the testbench's list of
+mismatches lengthened. The seven that passed before the fix still cover the rule.
+A group header with ``s_axis_tlast`` that cuts a group, and a READOUT that cuts
+one, already held the port for at least a cycle, and after + 2 a POSE, tile 9 or
+type 5 brings slice 0's row 0 four cycles after its row 31.
+
+``malformed`` failed at 0b38654 on its first scenario (readout 2 wrong, then the
+watchdog) and passes with the fix. The twelve runs took 13.4 s of simulation
+before the scenarios were added and 19.1 s after (``signoff run --only
+lock,design,bench``, figure ``rtl_simulation_s``).
 
 Case files
 ----------
