@@ -57,7 +57,10 @@ help:
 	@echo "make floorplan-top    top floorplan with the slice abstracts in two rows"
 	@echo "make signoff         every level to GDS, signoff on each, then the project's own checks"
 	@echo "make ci               the landing checks: model tests, bench and mutants at both levels, the slice"
-	@echo "                      placed with its checks, and signoff --early on both levels"
+	@echo "                      placed with its checks, signoff --early on both levels, the header cuts"
+	@echo "                      at SLICES = 6 and 8 and the interface figures"
+	@echo "make header-cuts      the twelve header-cut cases at SLICES = 6 and 8"
+	@echo "make interface-figures the interface document's ready, reset and TAP figures, measured"
 	@echo "THREADS=$(THREADS) (the top: TOP_THREADS=$(TOP_THREADS)), output under $(BUILD)"
 
 # CONTENT STAMPS
@@ -557,6 +560,7 @@ early-top: $(TOP)/1_synth.v
 ci: test-model
 	$(MAKE) -j 3 --no-print-directory function-slice function-top place-slice THREADS=6
 	$(MAKE) --no-print-directory early-slice early-top
+	$(MAKE) -j 2 --no-print-directory header-cuts interface-figures
 
 clean-flow:
 	rm -rf $(BUILD)
