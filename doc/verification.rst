@@ -197,13 +197,14 @@ cycles and an update on the wrong edge cannot hide in the allowances. The limits
 
 The results must stay whole across ``rst_n``:
 
-- In ``mbist_stuck``, after the first run has finished with two fail bits and the
-  run level is still high, ``rst_n`` is pulsed for 3 ``clk`` periods before each of
-  16 captures. It falls 1.1 to 44.2 ns ahead of the ``tck`` edge that loads
+- In ``mbist_stuck``, the first run with two fail bits is followed by eight steps.
+  Each finishes a run with the run level left high, then pulses ``rst_n`` for 3
+  ``clk`` periods, falling 2.1 to 42.4 ns ahead of the ``tck`` edge that loads
   Capture-DR, so the capture lands on the first or the second rising ``tck`` edge
-  after the reset has acted. Each capture must read ``done`` with the run's own fail
-  bits, and ``done`` must stay 1 until the run level falls. ``mbist`` checks the same
-  for a run without faults.
+  after the reset has acted. The capture must read ``done`` 1 with the run's own
+  fail bits or ``done`` 0 with zeros, and a capture after the reset must read
+  ``done`` 0 with zeros, since ``rst_n`` clears ``done`` (interface document, Test
+  access port). ``mbist`` checks the later capture for a run without faults.
 - In ``jtag``, a STATUS request is held through new errors and 8 ``rst_n`` pulses
   placed the same way over two ``tck`` periods. Every capture must read ``ready``
   with the first snapshot. A new request then reads the counters cleared by the
