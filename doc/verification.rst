@@ -215,6 +215,15 @@ The instruction register's update edge cannot be seen at the ports. The instruct
 is only used from Capture-DR on, at least one rising edge after Update-IR, so both
 edges give the same scans, and the testbench does not check it.
 
+On the RTL of 0b38654, which updated on the rising edge leaving Update-DR and let
+``rst_n`` clear the fail bits, ``mbist``, ``mbist_stuck``, ``jtag +tck_ns=80`` and
+``malformed`` fail these checks. The ports closed at the 14th ``clk`` edge after the
+falling edge (the 44th at 80 ns), the snapshot held 70 of the 90 errors where 25 to
+33 were allowed, the capture after a lowering or withdrawal read ``done`` or
+``ready`` 1, and ``mbist_stuck`` read ``done`` 1 with its fail bits cleared at 6 of
+the 8 placements (7.9 to 36.6 ns). All twelve runs pass after a1a979a, in 20.4 s
+of simulation (``signoff run --only lock,design,bench``).
+
 Header cuts
 ~~~~~~~~~~~
 
