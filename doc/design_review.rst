@@ -7,7 +7,10 @@ the fix that is now in the specification and the test or run that covers it. R1 
 R16 come from the first review, R17 to R21 from a second one, and R22 from the
 change to six slices, worked through the same way. R23 is a fault that showed in
 simulation of the RTL, and R24 and R25 ones that directed cases found after the RTL
-freeze, which changed the slice's tile-state rule and the parser's back-pressure. The result column gives what the named
+freeze, which changed the slice's tile-state rule and the parser's back-pressure.
+R26 to R28 are faults that simulation of the top against the interface document
+and IEEE 1149.1 found after release 1.0, and R29 one that a reading of the
+hand-off flow found. The result column gives what the named
 run showed at the commit recorded in the run table.
 
 .. list-table::
@@ -253,3 +256,55 @@ run showed at the commit recorded in the run table.
        document, Throughput and back-pressure).
      - bench run ``aborts``, readout 12 (a seed-frame clear of tile 22 lost, 192
        beats; a plain frame's cut of tile 25 clearing slices 3 to 5, 96 beats)
+   * - R26
+     - A header cuts a group right after a slice's row 31 and the next group
+       follows at once (directly, or behind a POSE, an unknown header or a group
+       header for a tile not due). The slice's row 0 then comes two or three
+       cycles after its row 31, while its window loader writes a beat for four:
+       the last word of row 31 is never written, or the window never completes
+       and the slice's window half and credit stay wrong, so ``s_axis_tready``
+       stays low for good.
+     - serious
+     - The port takes no beat at the two edges after a header that cuts a group
+       short (interface document, Throughput and back-pressure).
+     - bench run ``malformed``, twelve header cuts after 31 * SLICES + 1 and + 2
+       payload beats by six kinds of header; ``make header-cuts`` at SLICES = 6
+       and 8
+   * - R27
+     - The TAP latched the run level, the STATUS request and the instruction on the
+       rising ``tck`` edge that leaves Update-DR or Update-IR, half a period after
+       the falling edge that IEEE 1149.1 names. At a ``tck`` of 80 ns the ports
+       closed 45 ``clk`` cycles after that edge and reopened more than 64 cycles
+       after it, and a STATUS snapshot took errors counted up to 37 cycles after
+       the request's update.
+     - moderate
+     - The update registers latch on the falling ``tck`` edge (interface document,
+       Test access port).
+     - bench runs ``mbist`` and ``mbist_stuck`` (ports closed by the sixth ``clk``
+       edge after the falling edge), ``jtag`` at ``tck`` 80 ns (reopening with
+       ``tck`` held low in Update-DR, the snapshot's boundary)
+   * - R28
+     - ``rst_n`` cleared the BIST fail bits and the STATUS snapshot at the edge at
+       which it cleared ``done`` and ``ready``, while the TAP's synchronized copies
+       stayed high two more ``tck`` edges, so a capture could read a failing macro
+       as passing, or ``ready`` with a cleared snapshot.
+     - serious
+     - The fail bits are taken as ``done`` rises and kept until the run level falls,
+       the snapshot is cleared only by the request's fall, and the TAP qualifies
+       ``done`` and ``ready`` with its own run level and request (interface
+       document, Test access port).
+     - bench run ``mbist_stuck`` (captures with ``rst_n`` falling 2.1 to 42.4 ns
+       before Capture-DR after a failing run), ``jtag`` (a request held through
+       eight ``rst_n`` pulses)
+   * - R29
+     - The top's timing views are written in the flow's mode, in which the SDC
+       false-paths the setup of ``scan_in``, and ``write_timing_model`` drops the
+       setup arc of such an input. The views' ``scan_in`` pins carry no setup
+       check, so a slow SoC path into them passes chip-level timing in shift mode.
+     - moderate
+     - The SDC keeps the setup of ``scan_in`` when a view is written, as it does
+       for ``scan_en`` (integration notes, Hand-off views).
+     - ``make handoff-clock-check`` (scan arcs of every view) and ``make
+       view-paths`` (scan shift through each view against flat timing);
+       ``make view-scan-in-negative`` shows both failing on a view without the
+       arcs
