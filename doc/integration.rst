@@ -280,8 +280,9 @@ Memory BIST and STATUS through the TAP
 The TAP follows IEEE 1149.1 with a 4-bit instruction register that captures
 ``0001``. ``tms`` and ``tdi`` are sampled on the rising edge of ``tck`` and
 ``tdo`` changes on the falling edge. Registers shift least significant bit first.
-The testbench drives ``tck`` at 20 ns and changes ``tms`` and ``tdi`` on its
-falling edge.
+Update-IR and Update-DR take effect on the falling edge of ``tck``. The testbench
+drives ``tck`` at 20 ns (at 80 ns in its ``jtag`` run) and changes ``tms`` and ``tdi``
+on its falling edge.
 
 .. list-table::
    :header-rows: 1

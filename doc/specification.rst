@@ -335,8 +335,13 @@ and stays off the scan chains, as does the reset synchronizer.
 
 Crossings between ``tck`` and ``clk`` are levels, each through a two-flop
 synchronizer (``rga_sync``): the MBIST run level and the STATUS request into ``clk``,
-and ``done`` and ``ready`` into ``tck``. The fail bits and the counter snapshot are
-static while their qualifying level is high, and the TAP reads them only then.
+and ``done`` and ``ready`` into ``tck``. The fail bits are taken as ``done`` rises and
+the counter snapshot as ``ready`` rises, and each is cleared only once the TAP's own
+run level or request has fallen. The TAP reads them only while its own level and the
+synchronized ``done`` or ``ready`` are both high, so they are static whenever they are
+read, also across ``rst_n``, which clears ``done`` but neither the fail bits nor the
+snapshot. The TAP's update registers (instruction, run level, request) latch on the
+falling edge of ``tck``, as IEEE 1149.1 asks.
 
 Scan uses SDFH flops, 4 chains a slice and 4 for the top. Clock gates are
 ``rga_clock_gate`` (an ICG cell with its test enable on ``scan_en``).
