@@ -642,6 +642,10 @@ and has a control with the property relaxed, which must fail.
      - ``rga_slice_readout.sv:112`` in slice 3, bit 1 of tile 16's ``wait_count`` stuck at 0
      - test
      - ``test=aborts``, tile 16 of readout 50
+   * - top 100 (third draw)
+     - ``rga_mbist.sv:87`` in slice 5, ``running`` stays high after the last element
+     - not visible at the top
+     - argument (g)
 
 The tests added for them:
 
@@ -725,6 +729,14 @@ f. The extra reads change the bank's read data only in cycles without a readout 
    changes while ``read_valid`` is low, but ``rga_readout`` stores a slot's word only with
    its valid. Words with ``read_valid`` come from the read of their own send cycle, and
    update reads keep the address.
+g. With ``running`` held high, slice 5 reads the last word of every bank again in every
+   cycle after its March ends, and may set a fail bit later. The TAP reads only the
+   copy of the fail bits that the BIST sequencer takes as ``done`` rises and keeps until
+   the run level falls (design review R28), and the run level's fall resets
+   ``running``. All slices run the same March and finish in the same cycle, so no fail
+   bit set after the end reaches the copy. The run that plants faults at the last
+   words after BIST would show such a bit if the TAP read the slices' fail bits
+   directly; with the copy no test reaches the mutant, and it stays a survivor.
 
 For 109, the top's rst is ``port_close`` a cycle later. It comes from ``rst_n`` through
 the synchronizer (3 periods at least, so 3 cycles), from ``rst_n`` directly in test mode,
@@ -750,10 +762,13 @@ drawn before it. With the tests above the default draw gives, in ``signoff run .
      - 13, 17, 26, 93, 95, 96, 107, answered above
    * - top
      - 30 of 30 (one set aside by rule)
-     - 20 of 20
-     - none
+     - 19 of 20
+     - 100 (third draw), answered above
 
-Before readouts 15 to 48 of ``aborts`` the slice gave 24 of 30 and 13 of 20 (folder
+The top's row is from the third draw, on the RTL with the repairs of design review
+R26 to R28 and the bench with their tests (function run ``full_final`` at f654a17,
+16 of 16 bench items, 99.8% of lines and 97.3% of branches); the second draw had
+given 30 of 30 and 20 of 20. Before readouts 15 to 48 of ``aborts`` the slice gave 24 of 30 and 13 of 20 (folder
 ``build/signoff/mut_merge_slice``). Before readouts 49 and 50 the top gave 29 of 30
 and 19 of 20, with 4 and 106 surviving (``mut_base``), and the slice gave the figures
 above (``mut2_slice``). The twelve runs now take 764,145 cycles together, against
