@@ -77,12 +77,15 @@ against the model) passed on a087e88. The model's 35 tests pass.
 
 ## RTL freeze
 
-The RTL is frozen at commit a087e88. Changes since the first freeze (537a4f4):
+The RTL is frozen at commit a1a979a. The slice's RTL is unchanged since a087e88.
+Changes since the first freeze (537a4f4):
 
 | commit | change | reason |
 |---|---|---|
 | 013630b | slice tile state: complete windows counted a tile, seed-frame clears applied in stream order (design review R24) | the `aborts` bench run failed on two cases with a tile's update held behind a running readout: a seed-frame clear lost against the held update, and a snapshot that waited for one of two held updates (192 beats wrong each) |
 | a087e88 | a seed-frame clear takes effect in the cycle a readout leaves the tile (R24); the parser holds a POSE while the tile-seed generator is busy (R25) | `aborts` readouts 14 and 12: a held window averaged onto old data, and a POSE straight behind a cut group changed that group's remaining contexts |
+| ad18771 | the port takes no beat at the two edges after a header that cuts a group short (R26) | a header right after a slice's row 31, followed at once by the next group, overran that slice's window loader: a lost row-31 word, or a lost window half that stopped the ingress for good |
+| a1a979a | the TAP's update registers latch on the falling `tck` edge (R27); the BIST fail bits are taken as `done` rises and kept until the run level falls, the STATUS snapshot is cleared only by the request's fall, and the TAP qualifies `done` and `ready` with its own levels (R28) | at a `tck` of 80 ns the ports closed 45 `clk` cycles late; a capture just after `rst_n` could read a failing macro as passing, or `ready` with a cleared snapshot |
 
 Before the first freeze the last changes were the ingress fix of design review R23,
 found by a failing test (7e9fa70), and the tile-seed pipeline, which missed the clock
@@ -147,8 +150,10 @@ Python 3 with NumPy and pytest, the ASAP7 platform of OpenROAD-flow-scripts in
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` at both
 levels, the slice through detailed placement with its checks (unconstrained
 endpoints, constraints that match nothing, macro legality, supplies, and the
-floorplan and scan targets), and `signoff run --early` on the placed slice and the
-synthesized top. `.ci/run` installs what it needs and calls it.
+floorplan and scan targets), `signoff run --early` on the placed slice and the
+synthesized top, the twelve header cuts at SLICES = 6 and 8 (`make header-cuts`)
+and the interface document's measured figures (`make interface-figures`).
+`.ci/run` installs what it needs and calls it.
 
 ## Open items
 
