@@ -28,12 +28,15 @@ runs compare with. `signoff/pending` is empty. The run record (runs/release_1_0.
 gives the steps and times, and the items that are not closed are listed under Open
 items.
 
-Release 1.0.1 keeps these layouts and changes the testbench's readout rate check,
-two `aborts` readouts, the hand-off's timing views and documents. It is not
-tagged yet. The databases were built again from `v1.0`, and the slice's `signoff
-run --release` with the new bench passes with release 1.0's figures, while the
-top's sign-off, the own checks and `make handoff` on the rebuilt top have not run
-(run record release-1.0.1).
+Release 1.1 mends the four faults of design review R26 to R29 (a header cut
+that overran a slice's window loader, the TAP's update edge, BIST and STATUS
+reads across `rst_n`, and the top's views without a `scan_in` setup check). It
+is not tagged yet. The slice's RTL is unchanged and its rebuilt layout reads
+SIGNOFF PASS under the release bars with release 1.0's figures; the top has a
+new layout, whose sign-off has not run (run record release-1.1). The figures
+below are release 1.0's until it has. Release 1.0.1 was not tagged, and its
+changes (the testbench's readout rule, two `aborts` readouts, the corrected
+clock tree figures of the views) are part of release 1.1.
 
 ## Targets and results
 
@@ -62,18 +65,23 @@ in the hand-off's `ir/` folder and in `runs/release_1_0_ir125_*.png`.
 
 ## Verification
 
-All twelve bench runs pass at both levels on the RTL of a087e88. In each level's
-release run every run also passes on the synthesized and the final netlist from
-three random starts and from all ones, memory BIST through the TAP among them.
-At the slice level coverage is 100% of lines and branches and the benches catch
-27 of 30 mutants and 16 of 20 in control logic (the slice's release-1.0.1
-sign-off run); at the top 99.6% and 97.1%, 30 of 30 and 20 of 20 (function run
-fn_top_101 at 2034a64, run record release-1.0.1). The slice's seven survivors are answered by
-tests, proofs or arguments in the verification notes, and signoff counts those
-without a test still. The readout rate is checked against the readout rule of the
-interface document on every readout (run record readout-rate-rule). Beside the
-bench, sweeps of the tile-state rules outside the repository (2,007 readouts
-against the model) passed on a087e88. The model's 35 tests pass.
+All twelve bench runs pass at both levels on the RTL of a1a979a, with the
+header-cut cases in `malformed`, the TAP's update edge timed at `tck` 20 and 80 ns
+and BIST and STATUS captures across `rst_n` (design review R26 to R28). In the
+slice's release-1.1 sign-off every run also passes on the synthesized and the
+final netlist from three random starts and from all ones, memory BIST through the
+TAP among them. At the slice level coverage is 100% of lines and branches and the
+benches catch 27 of 30 mutants and 16 of 20 in control logic (the slice's
+release-1.1 sign-off run); at the top 99.8% and 97.3%, 30 of 30 and 19 of 20
+(function run full_final at f654a17, run record release-1.1). The eight
+survivors are answered by tests, proofs or arguments in the verification notes,
+and signoff counts those without a test still. The readout rate is checked
+against the readout rule of the interface document on every readout (run record
+readout-rate-rule). `make header-cuts` runs the header cuts at SLICES = 6 and 8,
+and `make interface-figures` measures every cycle count that the interface
+document gives. Beside the bench, sweeps of the tile-state rules outside the
+repository (2,007 readouts against the model) passed on a087e88. The model's 35
+tests pass.
 
 ## RTL freeze
 
