@@ -174,7 +174,8 @@ empty at release 1.0. Beyond it:
   vias in series on the M2/M3 staircase of one leaf net, 1,212 of its 2,353 ohm,
   which the placement estimate does not count (run record slice-beat-valid).
   Resistance-aware global routing of the critical nets, as at the top, is the
-  proposed fix. It changes the layout, so it waits for the next layout release.
+  proposed fix. It changes the slice's layout, which release 1.1 keeps, so it
+  waits for the next release of the slice's layout.
 - The slice's worst transition is 306.6 ps against the Liberty limit of 320 ps
   (`_51463_/B`).
 - OpenSTA's `write_timing_model` picks a view's earliest and latest clock sink
@@ -185,8 +186,9 @@ empty at release 1.0. Beyond it:
   (`make handoff-clock-check`). On the rebuilt top database, with the flow's
   netlists and each view session's SPEF, the corrected views came within 2.0 ps
   of flat arrivals at every corner, and the v1.0 SS view failed the check.
-  `make handoff` itself has not run on release 1.0.1, since the top's sign-off
-  folder does not exist yet. Between SoC registers the top's view reads setup at
+  `make handoff` itself, with the new `scan_in` arc check and the scan shift
+  paths of `make view-paths`, has not run on release 1.1, since the top's
+  sign-off folder does not exist yet. Between SoC registers the top's view reads setup at
   the inputs up to 68.4 ps and hold at the outputs up to 62.1 ps above flat
   timing at SS, so those must be timed from the netlists with their SPEF
   (integration notes). Writing the top's views at a set input transition, as the
@@ -202,6 +204,12 @@ empty at release 1.0. Beyond it:
   straps of their own.
 - No lockup latches were added. Each chain stays inside one level's tree, and
   shift-mode hold is repaired by the flow and checked by `signoff` at every corner.
+- Mutant 100 of the top's third draw (the slice's BIST engine running on after
+  its March) survives, since the BIST fail bits that the TAP reads are held from
+  the rise of `done` (argument g in the verification notes).
+- The bench allows 64 `clk` cycles for the ports to reopen after a reset or a BIST
+  run, where the interface document gives the sixth or seventh edge; the exact
+  edge is held by `make interface-figures`.
 - The bench's readout rate check does not judge the time from a READOUT to its
   first beat, so a wait for an update of tile 0 in slice 0 is not checked.
   Design review R22 is guarded by the snapshot, frames and aborts runs, not by
