@@ -352,6 +352,17 @@ estimate.
      - 0
      - 0
      - slice 44,095 cells
+   * - `release-1.1 <release_1_1.rst>`_
+     - 0b38654 (slice flow), 7351d6b (top flow, sign-off)
+     - rga_slice, rga_top
+     - slice rebuilt from unchanged inputs, signoff run --release; top laid out
+       anew with the repairs of R26 to R29, signoff run --record
+     - slice +28.3, top +30.3 (signoff)
+     - 0
+     - slice +10.9, top +10.4 (signoff)
+     - 0
+     - 0
+     - slice 44,095 cells, top 32,154 cells
 
 The virus power estimate against the IR split is in
 `power-estimate-1 <power_estimate_1.rst>`_, and the drop at 1.25 times virus

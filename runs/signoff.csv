@@ -19,16 +19,16 @@ rga_top,bench_cycles,39122
 rga_top,bench_frame_cycles,8192
 rga_top,bench_virus_end_ns,24576
 rga_top,bench_virus_start_ns,122
-rga_top,cell_area_um2,4821.55
+rga_top,cell_area_um2,4824.84
 rga_top,core_area_um2,193024
 rga_top,die_area_um2,194970
-rga_top,excepted_endpoints,484
+rga_top,excepted_endpoints,580
 rga_top,exceptions,10
-rga_top,hold_slack_ns,0.011887
+rga_top,hold_slack_ns,0.010421
 rga_top,max_delays_ns,1
 rga_top,period_ns,1
-rga_top,power_mw,446.069
-rga_top,setup_slack_ns,0.024906
-rga_top,synth_cells,22100
-rga_top,timed_endpoints,31322
-rga_top,wire_length_um,652504
+rga_top,power_mw,445.922
+rga_top,setup_slack_ns,0.030341
+rga_top,synth_cells,22351
+rga_top,timed_endpoints,31562
+rga_top,wire_length_um,641267

@@ -9,9 +9,9 @@ The block targets ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C): a top level and six
 hardened grid slices (SLICES = 6, a grid of 256 x 192 cells), each with four
 window banks and four grid banks, 48 macros in all.
 
-![routed top](runs/release_1_0.png)
+![routed top](runs/release_1_1.png)
 
-The routed block of release 1.0: routing track usage of the top's and the six
+The routed block of release 1.1: routing track usage of the top's and the six
 slices' wires in 2.5 um bins, from blue (none) to red (every track), with the slices'
 edges in white (`make density-top`). The west strip and the spine between the two
 rows of slices carry the top's buses and the clock trunk, and the empty squares in
@@ -30,38 +30,42 @@ items.
 
 Release 1.1 mends the four faults of design review R26 to R29 (a header cut
 that overran a slice's window loader, the TAP's update edge, BIST and STATUS
-reads across `rst_n`, and the top's views without a `scan_in` setup check). It
-is not tagged yet. The slice's RTL is unchanged and its rebuilt layout reads
-SIGNOFF PASS under the release bars with release 1.0's figures; the top has a
-new layout, whose sign-off has not run (run record release-1.1). The figures
-below are release 1.0's until it has. Release 1.0.1 was not tagged, and its
-changes (the testbench's readout rule, two `aborts` readouts, the corrected
-clock tree figures of the views) are part of release 1.1.
+reads across `rst_n`, and the top's views without a `scan_in` setup check). The
+slice's RTL is unchanged, and its layout, built again from the same inputs,
+reads SIGNOFF PASS under the release bars with every figure of release 1.0. The
+top was laid out anew on it and reads SIGNOFF PASS with setup +30.3 ps, hold
++10.4 ps and IR drop 1.13% on VDD and 1.17% on VSS in a recorded run
+(`--record`, since the new layout moves the recorded figures). Every own check
+passes. A release-bar run of the top and the tag are still to come (run record
+release-1.1). Release 1.0.1 was not tagged, and its changes (the testbench's
+readout rule, two `aborts` readouts, the corrected clock tree figures of the
+views) are part of release 1.1.
 
 ## Targets and results
 
-From the release-1.0 run (top and slice built at 52d04e5, judged with the release
-bars), whose databases equal those of slice-route-9 and top-route-10.
+From the release-1.1 run (run record release-1.1): the slice rebuilt at 0b38654
+and judged with the release bars, the top laid out at 7351d6b and judged in a
+recorded run.
 
 | target | limit | measured |
 |---|---|---|
-| core clock at SS | 1,000 ps | slice setup +28.3 ps, top +24.9 ps in signoff; flat +24.9 ps (`make flat-timing`) |
-| hold at FF | 0 | slice +10.9 ps, top +11.9 ps in signoff; flat +10.9 ps |
+| core clock at SS | 1,000 ps | slice setup +28.3 ps, top +30.3 ps in signoff; flat +30.1 ps (`make flat-timing`) |
+| hold at FF | 0 | slice +10.9 ps, top +10.4 ps in signoff; flat +10.4 ps |
 | outline | slice 23,300 to 23,700 um^2, top at most 220,000 um^2 | slice 23,519 um^2 (153.36 um square), top 194,970 um^2 (545.40 x 357.48 um) |
 | frame length | at most 8,300 cycles | 8,192 cycles at SLICES = 6 (bench run workload) |
-| cells | about 240,000 in all | slice 44,095, top 32,303; 296,873 in all, fill and taps aside (`make targets`) |
-| SLVT share | at most 32% | slice 11.4%, top 3.7%, 10.6% of all cells (`make targets`) |
+| cells | about 240,000 in all | slice 44,095, top 32,154; 296,724 in all, fill and taps aside (`make targets`) |
+| SLVT share | at most 32% | slice 11.4%, top 3.8%, 10.6% of all cells (`make targets`) |
 | slice utilization | 54% within 1 point | 54.6% routed: (5,751.8 + 6,741.5) / 22,861.4 um^2 (`make targets`) |
 | top channels | at most 12 um | 10.03 um at the widest (`make targets`) |
-| insertion delay, skew | 600 ps, 100 ps flat | insertion 521.6 ps at SS (SRAM clock pins 527.1 ps), skew 72.6 ps at SS and 58.1 ps at FF (`make flat-timing`) |
+| insertion delay, skew | 600 ps, 100 ps flat | insertion 513.6 ps at SS (SRAM clock pins 534.5 ps), skew 48.7 ps at SS and 51.3 ps at FF (`make flat-timing`) |
 | IR drop at virus power | 1.3% top, 0.3% slice | slice 0.16% on VDD and VSS; top 1.13% VDD, 1.17% VSS |
 | IR at clock cells, levels added | 1.6% (11.2 mV) on each supply net | VDD 9.05 mV, VSS 9.33 mV at `g_slice[0].u_slice/clkbuf_macro_7` (`make clock-ir`) |
-| IR at 1.25 times virus power, levels added | 3% (21.0 mV) on each rail, 2% (14.0 mV) at clock buffers and gates | worst instance VDD 11.32 mV, VSS 11.67 mV; worst clock cell VDD 11.31 mV, VSS 11.67 mV (`make ir-drop`) |
-| virus power | | 446.1 mW for the block, of which 71.8 mW a slice (SRAMs at their estimate) |
-| memory BIST through the TAP | every macro | passes on all 48 in RTL and in both levels' release sign-off runs on the synthesized and the final netlist that signoff wrote from that level's database (gatesim 24 of 24 at each, bench runs mbist and mbist_stuck, driven through the TAP) |
+| IR at 1.25 times virus power, levels added | 3% (21.0 mV) on each rail, 2% (14.0 mV) at clock buffers and gates | worst instance VDD 11.32 mV, VSS 11.66 mV; worst clock cell VDD 11.31 mV, VSS 11.66 mV (`make ir-drop`) |
+| virus power | | 445.9 mW for the block, of which 71.8 mW a slice (SRAMs at their estimate) |
+| memory BIST through the TAP | every macro | passes on all 48 in RTL and in both levels' release-1.1 sign-off runs on the synthesized and the final netlist that signoff wrote from that level's database (gatesim 24 of 24 at each, bench runs mbist and mbist_stuck, driven through the TAP) |
 
 The IR maps at 1.25 times virus power of the slice, the top and the whole block are
-in the hand-off's `ir/` folder and in `runs/release_1_0_ir125_*.png`.
+in the hand-off's `ir/` folder and in `runs/release_1_1_ir125_top.png` and `runs/release_1_1_ir125_block.png` (the slice's is `runs/release_1_0_ir125_slice.png`, the same file).
 
 ## Verification
 
@@ -120,8 +124,9 @@ starts with 'tool:'.
 From an empty build folder it took about four hours in release-1.0 (slice flow 65
 minutes, top flow 128, the top's signoff run 52 minutes at 12 jobs, own checks
 13). A reproduction of v1.0 with the default job counts took 6.0 hours, about
-two of them in the top's signoff run at its default 4 jobs. On a slower machine (release-1.0.1) the slice's flow took
-114 minutes and the top's detailed route twice as long as in release-1.0.
+two of them in the top's signoff run at its default 4 jobs. In release-1.1 the
+slice's flow took 99 minutes, its release sign-off 50 at 4 jobs beside the top's
+flow, and the top's flow 152 minutes at 12 threads.
 `make signoff SIGNOFF_FLAGS=--record` writes a run's figures to
 `runs/signoff.csv`. A release run compares its figures with that record, so the
 two flags are never given together. `make handoff` copies what sign-off judged
