@@ -11,12 +11,11 @@ southwest corner. Ports, packets and registers are specified in the interface
 document, and these notes give what is needed to place, power, time and test the
 block.
 
-These notes describe release 1.0. Its figures were measured on top-route-10 on
-slice-route-9, the pair that first passed sign-off at both levels on this outline,
-and on the hand-off views of that build. The release-1.0 run rebuilt both levels
-from an empty folder to the same layouts and netlists, and its hand-off views equal that
-build's apart from the dates in the GDS and SPEF headers. The tables marked as
-generated come from the release-1.0 build, are written by ``make integration-tables``
+These notes describe release 1.1. Its figures were measured on the release-1.1
+build, in which the slice was built again to release 1.0's layout (slice-route-9)
+and the top was laid out anew, and on the hand-off views of that build, unless a
+figure names another run. The tables marked as generated come from the
+release-1.1 build, are written by ``make integration-tables``
 (``flow/scripts/integration_tables.py``) into ``doc/generated/`` and are never
 edited by hand.
 
@@ -133,8 +132,8 @@ Clock
 runs at 1.0 GHz in function mode and at up to 100 MHz for scan shift. A trunk of
 fixed buffers carries it along the spine to the six slices' clock pins, and the
 top's own registers are delayed to match the slices. Insertion delay from the
-``clk`` pin, with both levels linked flat (``make flat-timing``, top-route-10 on
-slice-route-9, 35,097 registers and 72 SRAM clock pins):
+``clk`` pin, with both levels linked flat (``make flat-timing``, release-1.1,
+35,145 registers and 72 SRAM clock pins):
 
 .. list-table::
    :header-rows: 1
@@ -144,19 +143,19 @@ slice-route-9, 35,097 registers and 72 SRAM clock pins):
      - skew (ps)
      - SRAM clock pins, latest (ps)
    * - SS
-     - 449.1 to 521.6
-     - 72.6
-     - 527.1
+     - 464.9 to 513.6
+     - 48.7
+     - 534.5
    * - FF
-     - 307.2 to 365.2
-     - 58.1
-     - 367.4
+     - 312.1 to 363.3
+     - 51.3
+     - 372.6
 
 These are late arrivals with the SDC's 5% late derate, from a port that the
 SDC's ``BUFx4_ASAP7_75t_R`` drives. The timing views give the tree from the bare
 pin and without derates, as tables over the input transition at the pin. At a
-sharp edge (release 1.0, held to flat timing of both netlists read the same way by
-``make handoff-clock-check``):
+sharp edge (release 1.1, held to flat timing of both netlists read the same way by
+``make handoff-clock-check``, within 2.5 ps at every corner):
 
 .. list-table::
    :header-rows: 1
@@ -167,16 +166,16 @@ sharp edge (release 1.0, held to flat timing of both netlists read the same way 
      - falling edge (ps)
    * - ``rga_top``
      - SS
-     - 403.5 to 494.0
-     - 430.4 to 519.7
+     - 417.6 to 501.0
+     - 438.9 to 525.5
    * -
      - TT
-     - 323.1 to 394.8
-     - 339.8 to 419.2
+     - 330.3 to 400.1
+     - 346.1 to 425.5
    * -
      - FF
-     - 279.2 to 346.2
-     - 291.5 to 367.8
+     - 283.9 to 351.2
+     - 296.9 to 373.7
    * - ``rga_slice``
      - SS
      - 154.0 to 224.8
@@ -190,15 +189,15 @@ sharp edge (release 1.0, held to flat timing of both netlists read the same way 
      - 102.7 to 152.4
      - 104.6 to 158.6
 
-At SS the top's earliest sink is a readout register of the top and its latest the
-read clock of a window bank in ``g_slice[5]``. A 40 ps edge at ``clk`` moves the
-top's SS figures about 8 ps later (411.0 to 501.4 ps rising).
+At SS the top's earliest sink is a register of ``g_slice[1]`` and its latest the
+read clock of a window bank in ``g_slice[0]`` (rising) or ``g_slice[5]`` (falling).
+A 40 ps edge at ``clk`` moves the top's SS figures about 7.5 ps later (425.1 to
+508.5 ps rising).
 
 The specification's targets are at most 600 ps of insertion delay and 100 ps of
 skew, to match the DSP cluster, so the SoC's clock reaches the block's ``clk`` pin
 and the cluster's clock root together. The port budgets below count from a
-register whose clock arrives near the mean over the top's registers (471.6 ps
-at SS against a mean of 471.8 ps). ``tck`` (up to 50 MHz) has a small tree of
+register whose clock arrives near the mean over the top's registers at SS. ``tck`` (up to 50 MHz) has a small tree of
 its own and is asynchronous to ``clk``.
 
 Port budgets
@@ -215,12 +214,14 @@ JTAG ports take 40% of the 20,000 ps ``tck`` period in both modes.
 Note that:
 
 - The delays count from the clock pin of the named register, whose arrival is
-  nearest the mean over the top's registers at SS
-  (``u_tile_seed.active_origin[36]_reg``: 410.6 ps early and 471.6 ps late after
-  the ``clk`` pin at SS, 284.0 and 324.0 ps at FF, top-route-10). The ``tck``
-  ports count from ``u_tap.state[15]_reg`` (239.1 and 272.0 ps at SS). A register
-  of the SoC whose clock arrives with the same insertion delay sees exactly these
-  budgets.
+  nearest the mean over the top's registers at SS (``u_readout.take_count[8]_reg``,
+  483.2 ps late after the ``clk`` pin at SS in the top's sign-off). The ``tck``
+  ports count from ``u_tap.data_shift[26]_reg`` (188.5 ps late at SS). The
+  hand-off's mode SDCs name these registers. Sign-off picks the register nearest
+  the mean at each corner, at TT and FF a register of the spine
+  (``u_spine.dealt_data[288]_reg`` at FF, 294.2 ps early and 335.4 ps late). A
+  register of the SoC whose clock arrives with the same insertion delay sees
+  exactly these budgets.
 - Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output loaded with
   10 fF.
 - In function mode ``scan_en`` and ``test_mode`` are held at 0, and the setup
@@ -268,7 +269,7 @@ The chains are stitched after synthesis: chains 0 to 23 run through the slices
 reaches the reset logic directly, past its synchronizer. Where the table says that
 the output is inverted, ``scan_out`` gives the complement of the bit shifted in
 (the chain has an odd number of inverting links). The lengths were traced through
-the final netlists of top-route-10 and slice-route-9 by ``make scan-flush-top``
+the final netlists of release 1.1 by ``make scan-flush-top``
 (generated), which also shifted a pattern through every chain. No capture pattern
 has been simulated.
 
@@ -360,7 +361,7 @@ at 1.25 times virus power, and 2% (14.0 mV) at clock buffers and gates. Static
 drop is linear in current, and the drops of the two levels add, so the budget at
 virus power is split as 1.3% for the top and 0.3% for each slice. Sign-off
 measured each level at virus power, and ``make ir-drop`` added the levels at 1.25
-times virus power, on top-route-10 with slice-route-9:
+times virus power, on the release-1.1 build:
 
 .. list-table::
    :header-rows: 1
@@ -379,11 +380,11 @@ times virus power, on top-route-10 with slice-route-9:
      - 2.1 (0.3%)
    * - worst instance, levels added, 1.25 times virus power
      - 11.32
-     - 11.67
+     - 11.66
      - 21.0
    * - worst clock buffer or gate, levels added, 1.25 times virus power
      - 11.31
-     - 11.67
+     - 11.66
      - 14.0
 
 The top's worst drop on both rails is at ``g_slice[0]``, the northwest slice, and
@@ -394,9 +395,8 @@ the testbench in Verilator with the macros' models in ``tb/macros/`` and ran it
 without cell delays (``+test=workload +period_ns=1``) from the folder that holds
 ``tests/cases/``. It counts the activity from 122 ns to 24,576 ns of that run
 (``tb/rga_top_workload.log`` gives the window), with ``clk`` at 1.0 GHz, and
-computes power at TT. Virus power is 446.1 mW for the whole block in
-top-route-10, of which each slice draws 71.8 mW (slice-route-9) and the top's own
-cells 15.3 mW. The SRAMs count at their estimated 3.0 mW per 256x128 and 1.8 mW
+computes power at TT. Virus power is 445.9 mW for the whole block in
+release 1.1, of which each slice draws 71.8 mW and the top's own cells 15.2 mW. The SRAMs count at their estimated 3.0 mW per 256x128 and 1.8 mW
 per 128x64, so power and IR drop are estimates. The IR maps in ``ir/`` show each
 bin's worse rail at 1.25 times virus power.
 
@@ -432,8 +432,8 @@ session takes about 20 s and 0.75 GB with ``sta -threads 2``. At FF the kit's
 folder holds the RVT ``SIMPLE`` library under two names (one a link to the
 other), so the session warns once that the library already exists, which is
 harmless. Read this way (SS and FF in function mode, SS in shift mode), the
-hand-off views of top-route-10 on slice-route-9 gave the following, next to the
-sign-off figures of top-route-10:
+hand-off views of release 1.1 gave the following, next to the sign-off figures
+of release 1.1:
 
 .. list-table::
    :header-rows: 1
@@ -443,26 +443,27 @@ sign-off figures of top-route-10:
      - hold (ps)
      - sign-off (ps)
    * - func, SS
-     - +24.91
-     - +33.17
-     - +24.91, +33.17
+     - +30.34
+     - +32.35
+     - +30.34, +32.35
    * - func, FF
-     - +240.60
-     - +11.89
-     - +238.70, +11.89
+     - +207.56
+     - +11.34
+     - +206.60, +10.42
    * - shift, SS
-     - +252.34
-     - +33.17
-     - +252.34, +33.17
+     - +397.47
+     - +32.35
+     - +397.47, +32.35
 
 At FF the SDC still names the reference register picked at SS
-(``u_tile_seed.active_origin[36]_reg``, whose clock arrives 284.0 ps early and
-324.0 ps late at FF), while sign-off picks ``u_tile_seed.active_origin[142]_reg``
-at that corner (285.4 and 325.9 ps), so the port paths read about 1.9 ps apart
-from sign-off there. The worst setup path at FF is the same input path in both
-(``s_axis_tvalid`` to ``ingress_data[88]_reg``), which reads 1.9 ps more here.
+(``u_readout.take_count[8]_reg``), while sign-off picks
+``u_spine.dealt_data[288]_reg`` at that corner, so the port paths read about 0.9 ps
+apart from sign-off there. The worst hold path at FF is the input path
+``s_axis_tdata[498]`` to ``ingress_data[498]_reg`` in sign-off, which reads 0.9 ps
+more here, and the worst setup path the output ``m_axis_tdata[44]``.
 With sign-off's recovery, removal and clock gating checks turned on (see below),
-the three sessions gave the same figures.
+the three sessions gave the same figures on top-route-10; that was not repeated
+on release 1.1.
 
 Note that:
 
@@ -484,14 +485,13 @@ through the top's timing view of each corner, and through both netlists with
 their SPEF. The wrapper is ``tests/cases/soc_wrapper.v`` and the session
 ``checks/view_paths.tcl`` (``make view-paths``). The SoC's clocks have the
 block's period, uncertainty and 5% derate, and arrive midway between the view's
-rising min and max clock tree path at a sharp edge (448.7, 359.0 and 312.7 ps for
+rising min and max clock tree path at a sharp edge (459.3, 365.2 and 317.5 ps for
 ``clk`` at SS, TT and FF). OpenSTA keys a net's parasitics to its driver, so the
 SPEF of the block's input port nets, which the SoC's registers drive, is not
-annotated in the flat session; their wire (7.7 fF for ``s_axis_tvalid`` and
-``tdi``) is set on as a lumped load, as the view holds it in the pin's
-capacitance. The release-1.0 databases were read, with the flow's netlists and
-the SPEF of the views' sessions, since the top's sign-off had not run. The table
-gives the flat slack and the view's slack less the flat one, in ps:
+annotated in the flat session; their wire is set on as a lumped load, as the
+view holds it in the pin's capacitance. The release-1.1 sign-off netlists and
+SPEF were read. The table gives the flat slack and the view's slack less the
+flat one, in ps:
 
 .. list-table::
    :header-rows: 1
@@ -506,71 +506,72 @@ gives the flat slack and the view's slack less the flat one, in ps:
      - FF view
    * - ``s_axis_tvalid``
      - setup
-     - +305.0
-     - +68.4
-     - +496.7
-     - +42.1
-     - +593.4
-     - +28.6
+     - +438.0
+     - +47.8
+     - +568.9
+     - +37.9
+     - +636.7
+     - +31.6
    * -
      - hold
-     - +276.2
-     - +11.8
-     - +181.5
-     - +16.3
-     - +126.7
+     - +203.2
+     - +23.6
+     - +140.9
      - +19.6
+     - +106.4
+     - +17.7
    * - ``m_axis_tvalid``
      - setup
-     - +769.3
-     - -34.1
-     - +833.9
-     - -23.1
-     - +870.3
-     - -16.9
+     - +764.5
+     - -31.9
+     - +826.6
+     - -24.6
+     - +857.8
+     - -15.5
    * -
      - hold
-     - +66.8
-     - +46.8
-     - +38.3
-     - +34.0
-     - +18.9
-     - +26.1
+     - +73.7
+     - +44.3
+     - +49.0
+     - +31.7
+     - +30.5
+     - +24.4
    * - ``tdi``
      - setup
-     - +19,380.9
-     - +67.1
-     - +19,554.4
-     - +49.0
-     - +19,653.0
-     - +39.1
+     - +19,492.1
+     - +49.6
+     - +19,630.0
+     - +33.8
+     - +19,708.5
+     - +23.8
    * -
      - hold
-     - +313.0
-     - -19.6
-     - +220.7
-     - -14.7
-     - +167.8
-     - -11.1
+     - +297.6
+     - -3.3
+     - +209.9
+     - +1.2
+     - +158.9
+     - +4.4
    * - ``tdo``
      - setup
-     - +9,641.0
-     - -59.4
-     - +9,743.3
-     - -49.7
-     - +9,795.8
-     - -41.1
+     - +9,509.9
+     - -34.0
+     - +9,652.3
+     - -25.4
+     - +9,724.0
+     - -18.0
    * -
      - hold
-     - +10,215.5
-     - +62.1
-     - +10,143.4
-     - +51.0
-     - +10,098.6
-     - +44.2
+     - +10,327.2
+     - +46.5
+     - +10,234.0
+     - +33.4
+     - +10,176.0
+     - +25.8
 
-The view is optimistic for setup at the inputs, by up to 68.4 ps at SS, and for
-hold at the outputs, by up to 62.1 ps. We read three causes in the SS paths:
+The view is optimistic for setup at the inputs, by up to 49.6 ps at SS, and for
+hold at the outputs, by up to 46.5 ps. We read three causes in the SS paths of
+release 1.0 (the figures below are from its rebuilt databases):
 
 - The view's input arcs are timed at a sharp edge, since the top's view session
   has no driver and no input transition. A weak SoC register driving the pin's
@@ -591,9 +592,11 @@ netlists with their SPEF, or with margins of this size.
 ``clk`` at 10,000 ps, ``test_mode`` held at 1 and ``scan_en`` free, through the
 view and through both netlists. It lists ``scan_en`` and the worst ``scan_in``
 pin of each check with the view's difference from flat timing, and it fails when
-a pin of the view has no setup or hold path. These shift paths have not yet been
-timed on a routed database. ``make view-scan-in-negative`` runs the arc check
+a pin of the view has no setup or hold path. On release 1.1 every pin has both,
+and the view reads optimistic against flat timing by up to 84.3 ps (``scan_en``
+setup), 67.7 ps (``scan_in`` setup) and 67.2 ps (``scan_in`` hold) at SS, where
+the flat slacks are 7,939.5, 8,565.2 and 148.2 ps. ``make view-scan-in-negative`` runs the arc check
 and the shift paths on a view (``VIEW_SCAN_LIB``) and on a copy of it without
 the setup checks of ``scan_in``, and passes only when both fail on the copy. With ideal clocks (OpenSTA
 taking the view's clock tree paths off its arcs, the SoC's registers clocked at the
-edge) every slack read 14.9 to 58.8 ps above the view's with propagated clocks.
+edge) every slack read -5.6 to +41.7 ps against the view's with propagated clocks.
