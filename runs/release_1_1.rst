@@ -205,6 +205,27 @@ Times
      - 51.3 minutes
      - 12 jobs, alone on the machine
 
-Not run: a release-bar sign-off of the top, and the tag. ``make handoff`` with
-its view checks and ``make view-paths`` on this build are described below where
-they ran.
+Hand-off
+--------
+
+``make -j 3 handoff HANDOFF_THREADS=4`` and ``make -j 3 view-paths
+HANDOFF_THREADS=4`` ran on this build after the top's sign-off. The clock check
+compared 360 figures of both levels' views with flat arrivals, and the scan arc
+check found setup and hold on all 28 ``scan_in`` pins and ``scan_en`` in every
+top view:
+
+.. code-block:: text
+
+   PASS rga_top_SS.lib clk rise to rise at 0 ps: min and max within 5 ps of the earliest and latest flat arrival (+2.3, +1.9 ps)
+   view clock check: PASS (0 failed)
+   view scan arcs: PASS
+   PATHS SS shift scan_in[22] setup view   8632.85 flat   8565.15 (worst of 28 scan_in pins), difference up to  +67.70 ps
+   view-paths rc=0
+
+The largest difference from flat arrivals was 2.5 ps. Through the views the
+SoC's port paths read up to 49.6 ps optimistic for input setup and 46.5 ps for
+output hold at SS, and the shift paths up to 84.3 ps (``scan_en`` setup); the
+integration notes give the tables. ``make integration-tables
+INTEGRATION_RUN=release-1.1`` wrote the generated tables from this build.
+
+Not run: a release-bar sign-off of the top, and the tag.
