@@ -51,7 +51,7 @@ Slice
 
 The report says ``"release": true``. Every figure equals release 1.0's (setup
 +28.3 ps, hold +10.9 ps, cell area, wire length and virus power to the digit),
-and the flow's threshold swap changed the same 5 cells (setup 30.06 ps, hold
+and the flow's threshold swap again changed 5 cells (setup 30.06 ps, hold
 10.92 ps after it), so the rebuilt slice is taken to be release 1.0's layout. The
 bench passes its twelve runs with the new header-cut, TAP and ``rst_n`` checks on
 the RTL and on both netlists, coverage is 100% of lines and branches, and the
@@ -72,8 +72,8 @@ Top
 ---
 
 The top's flow ran every stage without error, from synthesis at 12:52 UTC to its
-GDS at 15:24 (152 minutes). Its own timing after each routed stage, at SS for
-setup and FF for hold, from the SPEF of that stage:
+GDS at 15:24 (152 minutes). The worst setup and hold slack of the flow's own
+session after each routed stage, from the SPEF of that stage:
 
 .. list-table::
    :header-rows: 1
