@@ -126,7 +126,8 @@ minutes, top flow 128, the top's signoff run 52 minutes at 12 jobs, own checks
 13). A reproduction of v1.0 with the default job counts took 6.0 hours, about
 two of them in the top's signoff run at its default 4 jobs. In release-1.1 the
 slice's flow took 99 minutes, its release sign-off 50 at 4 jobs beside the top's
-flow, and the top's flow 152 minutes at 12 threads.
+flow, the top's flow 152 minutes at 12 threads, and its recorded sign-off 51
+minutes at 12 jobs.
 `make signoff SIGNOFF_FLAGS=--record` writes a run's figures to
 `runs/signoff.csv`. A release run compares its figures with that record, so the
 two flags are never given together. `make handoff` copies what sign-off judged
@@ -171,7 +172,7 @@ and the interface document's measured figures (`make interface-figures`).
 ## Open items
 
 Every miss of `signoff` stands in `signoff/pending` with its figure, and the file is
-empty at release 1.0. Beyond it:
+empty at release 1.1. Beyond it:
 
 - The slice's `beat_valid` input net to the 512 beat registers read -13.78 ps
   routed after its ECO round had estimated +30.0 ps (slice-route-9), and the
@@ -187,17 +188,16 @@ empty at release 1.0. Beyond it:
   with the slices' own tree counted and writes them without it, so the v1.0 top's
   SS view gave `clk` a rising `min_clock_tree_path` of 403.5 ps over a
   `max_clock_tree_path` of 262.3 ps (run record views-clock-tree). `make handoff`
-  now writes these figures again and holds them to flat timing within 5 ps
-  (`make handoff-clock-check`). On the rebuilt top database, with the flow's
-  netlists and each view session's SPEF, the corrected views came within 2.0 ps
-  of flat arrivals at every corner, and the v1.0 SS view failed the check.
-  `make handoff` itself, with the new `scan_in` arc check and the scan shift
-  paths of `make view-paths`, has not run on release 1.1, since the top's
-  sign-off folder does not exist yet. Between SoC registers the top's view reads setup at
-  the inputs up to 68.4 ps and hold at the outputs up to 62.1 ps above flat
-  timing at SS, so those must be timed from the netlists with their SPEF
+  writes these figures again and holds them to flat timing within 5 ps (`make
+  handoff-clock-check`). On release 1.1 all 360 comparisons pass, within 2.5 ps,
+  and every top view carries setup and hold on `scan_in` and `scan_en`. Between
+  SoC registers the top's view reads setup at the inputs up to 49.6 ps and hold at
+  the outputs up to 46.5 ps above flat timing at SS, and scan shift up to 84.3 ps
+  (`make view-paths`), so those must be timed from the netlists with their SPEF
   (integration notes). Writing the top's views at a set input transition, as the
   slice's are, might reduce the input optimism and has not been tried.
+- The top's sign-off of release 1.1 ran with `--record`, not under the release
+  bars, and release 1.1 is not tagged.
 - The top SDC's comment says the slice views carry late-derated arcs, but a view
   written with and without the derates is the same file, while its `clk` to
   `read_data[38]` arc at FF (about 263 ps at 10 fF) lies nearer the derated
@@ -224,6 +224,6 @@ empty at release 1.0. Beyond it:
 - DRC at the top is judged by signoff on a sample of 396 of the die's 1,980
   windows of 10 um. The M8 and M9 straps of top-route-9 broke the technology LEF's
   wide-metal spacing, which the sample did not see.
-- Margins of the release: setup +24.9 ps at the top and +28.3 ps in the slice,
-  flat hold at FF +10.9 ps, insertion delay 521.6 ps (design target 570 ps), top
+- Margins of release 1.1: setup +30.3 ps at the top and +28.3 ps in the slice,
+  flat hold at FF +10.4 ps, insertion delay 513.6 ps (design target 570 ps), top
   IR drop 1.17% on VSS (design target 1.2%).
