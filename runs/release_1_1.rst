@@ -134,7 +134,11 @@ register path at ``seed_data[4]_reg`` (+37.7 ps). IR drop is 1.13% on VDD and 1.
 on VSS, the bench passes its twelve runs on the RTL and both netlists, and the
 top's mutants in this run give 30 of 30 and 19 of 20, as in ``full_final``. The
 crossings check passes with the falling-edge update registers and the held fail
-bits.
+bits. The new half-period paths of the ``tck`` domain need no exception: read
+through the hand-off views at SS, the worst into the update registers
+(``u_tap.instruction[1]_reg``) has 9,762.2 ps of slack against a required time of
+10,171.8 ps, and the worst from them into the shift register
+(``u_tap.data_shift[33]_reg``) 9,341.0 ps.
 
 .. list-table::
    :header-rows: 1
